@@ -54,8 +54,15 @@ check-floorplan-faults: place
 
 ci: model function xcheck xcheck-fault early check-floorplan check-floorplan-faults scan-shift-placed
 
+# the whole sign-off, then the project's own checks on the final database; every step runs and
+# the target fails if any of them failed
 signoff: final
-	signoff run $(SIGNOFF_CONFIG)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	openroad -threads 4 -exit -python scripts/check_targets.py --stage 6_final || status=1; \
+	$(PYTHON) scripts/scan_shift.py --stage 6_final || status=1; \
+	$(PYTHON) scripts/xcheck.py || status=1; \
+	exit $$status
 
 # layout picture of a stage's database: make picture STAGE=3_place
 STAGE ?= 3_place
@@ -83,3 +90,15 @@ scan-shift-faults:
 
 scan-shift-placed: place
 	$(PYTHON) scripts/scan_shift.py --stage 3_place
+
+# project targets on a stage's database: make targets STAGE=6_final
+# STAGE defaults to 3_place above for pictures, so these take 6_final unless STAGE is given
+TARGETS_STAGE = $(if $(filter command line environment,$(origin STAGE)),$(STAGE),6_final)
+
+.PHONY: targets targets-faults
+
+targets:
+	openroad -threads 4 -exit -python scripts/check_targets.py --stage $(TARGETS_STAGE)
+
+targets-faults:
+	openroad -threads 4 -exit -python tests/checks/targets_faults.py --stage $(TARGETS_STAGE)
