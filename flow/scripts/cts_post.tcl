@@ -49,90 +49,128 @@ read_sdc $::env(PSE_SDC)
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 
-# cfg_clk delay chain
-# cfg_clk has a short tree of its own, so a chain of buffers after its pin brings its registers
-# to the mean arrival of core_clk, and crossings see no more skew than paths within one clock.
-# The core tree's insertion grows less from the fast to the slow corner than a chain of LVT
-# buffers does, so the chain mixes LVT and SLVT buffers to meet it at both corners.
-proc clock_mean {pins clock corner} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] $clock $corner]}]
+# mean register arrival of each clock at each corner
+proc measure_clocks {} {
+  set ::clock_means [dict create]
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    set totals [dict create]
+    dict for {pin corners} $pins {
+      dict for {corner time} $corners {
+        dict set totals $corner [expr {([dict exists $totals $corner] ? [dict get $totals $corner] : 0) + $time}]
+      }
+    }
+    dict for {corner total} $totals {
+      dict set ::clock_means $clock $corner [expr {$total / [dict size $pins] * 1e12}]
+    }
+    dict set ::clock_pins $clock [dict keys $pins]
   }
-  return [expr {$total / [llength $pins] * 1e12}]
 }
 
-proc cfg_offsets {} {
-  estimate_parasitics -placement
+measure_clocks
+
+# port registers
+# scan_en is held low in the functional mode, where the skew at port registers is judged.
+set inputs [lmap port [all_inputs -no_clocks] {
+  if {[get_full_name $port] eq "scan_en"} {
+    continue
+  }
+  set port
+}]
+set port_registers [dict create]
+foreach pin [concat [get_fanout -from $inputs -flat -endpoints_only] [get_fanin -to [all_outputs] -flat -startpoints_only]] {
+  set inst [$pin instance]
+  if {$inst ne "NULL" && $inst ne ""} {
+    dict set port_registers [get_full_name $inst] 1
+  }
+}
+
+proc offset_error {entries} {
   sta::worst_slack_cmd max
-  set offsets {}
-  foreach corner {slow fast} {
-    lappend offsets [expr {$::core_mean($corner) - [clock_mean $::cfg_pins cfg_clk $corner]}]
+  set worst 0
+  foreach entry $entries {
+    lassign $entry pin clock
+    dict for {corner time} [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] $clock] {
+      set worst [expr {max($worst, abs($time * 1e12 - [dict get $::clock_means $clock $corner]))}]
+    }
   }
-  return $offsets
+  return $worst
 }
 
-set ::cfg_port [$block findBTerm cfg_clk]
-set box [[lindex [$::cfg_port getBPins] 0] getBBox]
-set ::cfg_x [expr {([$box xMin] + [$box xMax]) / 2}]
-set ::cfg_y [expr {[$box yMin] - 2 * $dbu}]
-
-proc add_link {master} {
-  set name cfg_clk_delay_[incr ::cfg_links]
-  insert_buffer -buffer_cell $master -net [[$::cfg_port getNet] getName] -buffer_name $name -net_name $name
-  set buffer [[lindex [[$::cfg_port getNet] getITerms] 0] getInst]
-  $buffer setLocation $::cfg_x $::cfg_y
-  $buffer setPlacementStatus PLACED
-  [[$buffer findITerm Y] getNet] setSigType CLOCK
+proc driver_choices {master} {
+  if {[string match ICGx*_ASAP7_75t_* $master]} {
+    return {ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R
+      ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
+  }
+  if {[regexp {^BUFx(\d+f?)_ASAP7_75t_} $master -> size]} {
+    set sizes {8 10 12 16f 24}
+    set index [lsearch $sizes $size]
+    set choices {}
+    foreach near [lrange $sizes [expr {max(0, $index - 1)}] [expr {$index + 1}]] {
+      foreach vt {R L SL} {
+        lappend choices BUFx${near}_ASAP7_75t_$vt
+      }
+    }
+    return $choices
+  }
+  return {}
 }
 
-set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
-set ::cfg_pins [dict keys [dict get $latencies cfg_clk]]
-foreach corner {slow fast} {
-  set values [lmap {pin corners} [dict get $latencies core_clk] {dict get $corners $corner}]
-  set ::core_mean($corner) [expr {[tcl::mathop::+ {*}$values] / [llength $values] * 1e12}]
-}
-set ::cfg_links 0
-set start [cfg_offsets]
-set steps {}
-set before $start
-foreach master {BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL} {
-  add_link $master
-  set after [cfg_offsets]
-  lappend steps [lmap a $before b $after {expr {$a - $b}}]
-  set before $after
-}
-lassign $before slow fast
-lassign $steps lvt slvt
-set det [expr {[lindex $lvt 0] * [lindex $slvt 1] - [lindex $slvt 0] * [lindex $lvt 1]}]
-set lvt_count [expr {($slow * [lindex $slvt 1] - [lindex $slvt 0] * $fast) / $det}]
-set slvt_count [expr {([lindex $lvt 0] * $fast - $slow * [lindex $lvt 1]) / $det}]
-set best ""
-foreach l [list [expr {int(floor($lvt_count))}] [expr {int(ceil($lvt_count))}]] {
-  foreach s [list [expr {int(floor($slvt_count))}] [expr {int(ceil($slvt_count))}]] {
-    if {$l < 0 || $s < 0} {
+# port register skew
+# Sign-off holds every register on a port path to 30 ps of its clock's mean arrival. The clock
+# driver of each port register further than 20 ps from the mean at either corner is swapped for
+# the size or threshold flavour that brings its port registers closest to the mean, with the
+# arrivals timed again after each trial.
+set groups [dict create]
+set off_mean [dict create]
+dict for {clock pins} $::clock_pins {
+  foreach pin $pins {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {![dict exists $port_registers [get_full_name [$pin instance]]]} {
       continue
     }
-    set error [expr {max(abs($slow - $l * [lindex $lvt 0] - $s * [lindex $slvt 0]), abs($fast - $l * [lindex $lvt 1] - $s * [lindex $slvt 1]))}]
-    if {$best eq "" || $error < [lindex $best 2]} {
-      set best [list $l $s $error]
+    set driver [driver_of [[$inst findITerm [lindex [split [get_full_name $pin] /] end]] getNet]]
+    if {$driver eq ""} {
+      continue
+    }
+    dict lappend groups [$driver getName] [list $pin $clock]
+    if {[offset_error [list [list $pin $clock]]] > 20} {
+      dict set off_mean [$driver getName] 1
     }
   }
 }
-if {$best eq ""} {
-  set best [list [expr {max(0, int(round($slow / [lindex $lvt 0])))}] 0 0]
+set trimmed 0
+set before 0
+set after 0
+foreach name [dict keys $off_mean] {
+  set driver [$block findInst $name]
+  set entries [dict get $groups $name]
+  set original [$driver getMaster]
+  set best $original
+  set best_error [offset_error $entries]
+  set before [expr {max($before, $best_error)}]
+  foreach choice [driver_choices [$original getName]] {
+    set master [[ord::get_db] findMaster $choice]
+    if {$master eq "NULL" || $master eq $original} {
+      continue
+    }
+    $driver swapMaster $master
+    set error [offset_error $entries]
+    if {$error < $best_error - 1} {
+      set best $master
+      set best_error $error
+    }
+  }
+  $driver swapMaster $best
+  if {$best ne $original} {
+    incr trimmed
+  }
+  set after [expr {max($after, $best_error)}]
 }
-for {set i 0} {$i < [lindex $best 0]} {incr i} {
-  add_link BUFx4_ASAP7_75t_L
-}
-for {set i 0} {$i < [lindex $best 1]} {incr i} {
-  add_link BUFx4_ASAP7_75t_SL
-}
-lassign [cfg_offsets] slow fast
-utl::info FLW 965 [format "cfg_clk chain of %d buffers, offset from core_clk %.1f to %.1f ps slow and %.1f to %.1f ps fast" \
-  $::cfg_links [expr {-[lindex $start 0]}] [expr {-$slow}] [expr {-[lindex $start 1]}] [expr {-$fast}]]
+utl::info FLW 966 [format "resized %d of %d clock drivers of port registers beyond 20 ps, worst offset %.1f to %.1f ps" \
+  $trimmed [dict size $off_mean] $before $after]
+detailed_placement
 
-# mean register clock arrival of each clock
+# late register arrival below each clock root
 set sums [dict create]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
@@ -167,13 +205,24 @@ foreach net [$block getNets] {
 }
 
 # each SRAM gets a buffer at its clock pins, fed from the tree net whose arrival, plus an Elmore
-# estimate of the M5 wire (19 ohm and 0.17 fF per um) and the buffer, comes nearest to 25 ps before
-# the mean register arrival. The estimate misses the slew of long wires, so the choice is made
-# again with half the measured error for three more rounds, and the best net measured is kept.
+# estimate of the M5 wire (19 ohm and 0.17 fF per um) and the buffers, comes nearest to 25 ps
+# before the mean register arrival. The estimate misses the slew of long wires, so the choice is
+# made again with half the measured error for three more rounds, and the best net measured is kept.
+# A second buffer stands at the tree net's driver and drives the wire to the macro. Hung on the
+# tree net directly, that wire raised core_clk's register mean by 35 ps and put the registers
+# below the loaded nets up to 50 ps after the new mean and those elsewhere 46 ps before it.
 set early 25e-12
 set buffer_delay 15e-12
 set wire 0.0033e-12
+set drive 0.05e-12
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set tap_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set places [dict create]
+foreach candidate $candidates {
+  lassign $candidate net net_root arrival net_x net_y
+  dict set places $net [list [expr {int($net_x * $dbu)}] [expr {int($net_y * $dbu)}]]
+}
+set taps [dict create]
 set macros [dict create]
 foreach entry $::sram_clock_pins {
   lassign $entry name pin root
@@ -199,7 +248,7 @@ for {set round 0} {$round < 5} {incr round} {
         continue
       }
       set length [expr {abs($net_x - $x) + abs($net_y - $y)}]
-      set error [expr {abs($arrival + $wire * $length * $length / 2 + $buffer_delay - $target)}]
+      set error [expr {abs($arrival + $wire * $length * $length / 2 + $drive * $length + 2 * $buffer_delay - $target)}]
       if {$error < $best_error} {
         set best $net
         set best_error $error
@@ -222,8 +271,17 @@ for {set round 0} {$round < 5} {incr round} {
       $buffer setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
       $buffer setPlacementStatus PLACED
       dict set buffers $name $buffer
+      set tap [odb::dbInst_create $block $tap_master "${name}_clock_tap"]
+      set feed [odb::dbNet_create $block "${name}_clock_feed"]
+      $feed setSigType CLOCK
+      [$tap findITerm Y] connect $feed
+      [$buffer findITerm A] connect $feed
+      dict set taps $name $tap
     }
-    [[dict get $buffers $name] findITerm A] connect $best
+    set tap [dict get $taps $name]
+    [$tap findITerm A] connect $best
+    $tap setLocation {*}[dict get $places $best]
+    $tap setPlacementStatus PLACED
   }
   detailed_placement
   estimate_parasitics -placement
@@ -235,7 +293,7 @@ for {set round 0} {$round < 5} {incr round} {
     lassign [dict get $sums $root] total count
     set offset [expr {[late_arrival [[$block findInst $name] findITerm [lindex $pins 0]]] - $total / $count}]
     set error [expr {$offset + $early}]
-    set net [[[dict get $buffers $name] findITerm A] getNet]
+    set net [[[dict get $taps $name] findITerm A] getNet]
     if {![dict exists $kept $name] || abs($error) < [lindex [dict get $kept $name] 1]} {
       dict set kept $name [list $net [expr {abs($error)}]]
     }
@@ -246,7 +304,197 @@ for {set round 0} {$round < 5} {incr round} {
 }
 utl::info FLW 963 "hung [llength $::sram_clock_pins] SRAM clock pins on the register tree"
 
+# cfg_clk delay chain
+# cfg_clk has a short tree of its own, so a chain of buffers after its pin brings its registers
+# to the mean arrival of core_clk, and crossings see no more skew than paths within one clock.
+# The core tree's insertion grows less from the fast to the slow corner than a chain of LVT
+# buffers does, so the chain mixes LVT, SLVT and RVT buffers to meet it at both corners. The
+# chain is built last and measured after every change, because each earlier step moves the means.
+proc cfg_offsets {} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set totals [dict create]
+  foreach pin [dict get $::clock_pins cfg_clk] {
+    dict for {corner time} [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] cfg_clk] {
+      dict set totals $corner [expr {([dict exists $totals $corner] ? [dict get $totals $corner] : 0) + $time}]
+    }
+  }
+  return [lmap corner $::corners {
+    expr {[dict get $totals $corner] / [llength [dict get $::clock_pins cfg_clk]] * 1e12 - [dict get $::clock_means core_clk $corner]}
+  }]
+}
+
+# Links are made in the database, not by insert_buffer, which stopped with EST-0104 (inconsistent
+# parasitics state) once the port register drivers had been resized.
+proc add_link {master} {
+  set block [ord::get_db_block]
+  set port_net [$::cfg_port getNet]
+  set name cfg_clk_delay_[incr ::cfg_links]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $::cfg_x $::cfg_y
+  $buffer setPlacementStatus PLACED
+  set ::cfg_chain [linsert $::cfg_chain 0 $buffer]
+}
+
+proc drop_link {} {
+  set port_net [$::cfg_port getNet]
+  set buffer [lindex $::cfg_chain 0]
+  set output [[$buffer findITerm Y] getNet]
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm Y] disconnect
+  foreach iterm [$output getITerms] {
+    $iterm disconnect
+    $iterm connect $port_net
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  set ::cfg_chain [lrange $::cfg_chain 1 end]
+}
+
+proc swap_link {from to} {
+  foreach buffer $::cfg_chain {
+    if {[[$buffer getMaster] getName] eq $from} {
+      $buffer swapMaster [[ord::get_db] findMaster $to]
+      return
+    }
+  }
+}
+
+proc count_links {master} {
+  llength [lsearch -all [lmap buffer $::cfg_chain {[$buffer getMaster] getName}] $master]
+}
+
+proc worst_of {offsets} {
+  tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]
+}
+
+measure_clocks
+set ::corners [dict keys [dict get $::clock_means core_clk]]
+set ::cfg_port [$block findBTerm cfg_clk]
+set box [[lindex [$::cfg_port getBPins] 0] getBBox]
+set ::cfg_x [expr {([$box xMin] + [$box xMax]) / 2}]
+set ::cfg_y [expr {[$box yMin] - 2 * $dbu}]
+set ::cfg_links 0
+set ::cfg_chain {}
+set links {BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_R}
+
+# The first link also takes over the pin's wire, so link delays are read from the later ones.
+set start [cfg_offsets]
+add_link [lindex $links 0]
+set offsets [cfg_offsets]
+foreach master $links {
+  add_link $master
+  set step [cfg_offsets]
+  set delay($master) [lmap a $step b $offsets {expr {$a - $b}}]
+  set offsets $step
+}
+
+# link counts that bring both corners closest, checked by measurement and scaled by the
+# measured delay until they stop changing
+proc best_counts {offsets delays floors} {
+  set best {0 0 0}
+  set best_error [worst_of $offsets]
+  lassign $delays first second third
+  lassign $floors low_first low_second low_third
+  for {set i $low_first} {$i <= 30} {incr i} {
+    for {set j $low_second} {$j <= 30} {incr j} {
+      for {set k $low_third} {$k <= 10} {incr k} {
+        set error [worst_of [lmap offset $offsets a $first b $second c $third {expr {$offset + $i * $a + $j * $b + $k * $c}}]]
+        if {$error < $best_error - 0.5} {
+          set best [list $i $j $k]
+          set best_error $error
+        }
+      }
+    }
+  }
+  return $best
+}
+
+for {set round 0} {$round < 3} {incr round} {
+  set counts [best_counts $offsets [lmap master $links {set delay($master)}] \
+    [lmap master $links {expr {1 - [count_links $master]}}]]
+  if {[tcl::mathop::+ {*}[lmap count $counts {expr {abs($count)}}]] == 0} {
+    break
+  }
+  set planned [lmap corner $::corners {expr 0}]
+  foreach count $counts master $links {
+    set planned [lmap p $planned d $delay($master) {expr {$p + $count * $d}}]
+    for {set i 0} {$i < $count} {incr i} {
+      add_link $master
+    }
+    for {set i 0} {$i < -$count} {incr i} {
+      set head [[[lindex $::cfg_chain 0] getMaster] getName]
+      drop_link
+      if {$head ne $master} {
+        swap_link $master $head
+      }
+    }
+  }
+  set measured [cfg_offsets]
+  set real [lmap a $measured b $offsets {expr {$a - $b}}]
+  foreach master $links {
+    set delay($master) [lmap value $delay($master) p $planned r $real {expr {abs($p) > 1 ? $value * $r / $p : $value}}]
+  }
+  set offsets $measured
+}
+# The link delays do not add exactly, so single swaps and links finish the chain, each kept only
+# if the measured offsets improve.
+for {set step 0} {$step < 4} {incr step} {
+  set current [worst_of $offsets]
+  set move ""
+  set best $current
+  foreach from $links {
+    foreach to $links {
+      if {$from eq $to || [count_links $from] == 0} {
+        continue
+      }
+      set error [worst_of [lmap offset $offsets a $delay($from) b $delay($to) {expr {$offset - $a + $b}}]]
+      if {$error < $best - 0.5} {
+        set move [list $from $to]
+        set best $error
+      }
+    }
+    set error [worst_of [lmap offset $offsets a $delay($from) {expr {$offset + $a}}]]
+    if {$error < $best - 0.5} {
+      set move [list "" $from]
+      set best $error
+    }
+  }
+  if {$move eq ""} {
+    break
+  }
+  lassign $move from to
+  if {$from eq ""} {
+    add_link $to
+  } else {
+    swap_link $from $to
+  }
+  set measured [cfg_offsets]
+  if {[worst_of $measured] >= $current} {
+    if {$from eq ""} {
+      drop_link
+    } else {
+      swap_link $to $from
+    }
+    set offsets [cfg_offsets]
+    break
+  }
+  set offsets $measured
+}
+utl::info FLW 965 [format "cfg_clk chain of %s, offset from core_clk %s" \
+  [join [lmap master $links {format "%d %s" [count_links $master] $master}] ", "] \
+  [join [lmap corner $::corners a $start b $offsets {format "%.1f to %.1f ps %s" $a $b $corner}] ", "]]
+
 # enables of cloned clock gates reach several gates across their register
+estimate_parasitics -placement
 repair_design
 
 repair_timing_helper

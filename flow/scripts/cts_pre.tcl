@@ -31,19 +31,24 @@ utl::info FLW 961 "took [llength $::sram_clock_pins] SRAM clock pins off the clo
 # below it, so its clock pin would need that tree's insertion ahead of the ungated registers and
 # the enable path would lose as much. The gate is cloned instead, one per group of nearby
 # registers, and drives its group directly.
-proc sink_groups {sinks size} {
-  if {[llength $sinks] <= $size} {
-    return [list $sinks]
-  }
+# A group is also split while its registers span more than 30 um (width plus height). Bisecting
+# by count alone left the stragglers of a register in one group spread over up to 120 um, whose
+# clock pins then saw 111 ps of slew at the typical corner and arrived 40 ps after the mean.
+proc sink_groups {sinks size span} {
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set sorted [lsort -real -index $axis $sinks]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] == 1 || ([llength $sinks] <= $size && $width + $height <= $span)} {
+    return [list $sinks]
+  }
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $sinks]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]] $size] [sink_groups [lrange $sorted $half end] $size]]
+  return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]] $size $span] [sink_groups [lrange $sorted $half end] $size $span]]
 }
 
 set gate_group_size 20
+set gate_group_span [expr {30 * [$block getDbUnitsPerMicron]}]
 set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
 set ::gate_nets {}
 set clones 0
@@ -65,7 +70,7 @@ foreach gate [$block getInsts] {
   }
   $gate swapMaster $gate_master
   set index 0
-  foreach group [sink_groups $sinks $gate_group_size] {
+  foreach group [sink_groups $sinks $gate_group_size $gate_group_span] {
     if {$index == 0} {
       set clone $gate
       set net $gated_net
