@@ -488,11 +488,29 @@ netlist's cell area plus the macro area, divided by 0.46, and its height is
 repair buffers and taps, and is reported beside it.
 
 The plan's estimate took 8,000 um2 of standard cells, for a core of about
-70,000 um2. The scan-inserted netlist of run r02 has 13,369 um2 of cells, so
-the core is (13,369 + 24,202) / 0.46 = 81,675 um2. With a 1.08 um ring
-between die and core, the die is 252.56 um wide and 328.32 um tall
-(``make outline`` derives it). The outline becomes fixed when the RTL is
-frozen, which has not happened yet.
+70,000 um2. The scan-inserted netlist of the frozen RTL has 88,804 cells and
+13,368.6 um2 of cells, so the core is (13,368.6 + 24,201.7) / 0.46 =
+81,675 um2. With a 1.08 um ring between die and core, the die is 252.56 um
+wide and 328.32 um tall, and the core 250.40 um by 326.16 um (``make outline``
+derives it from the floorplan database, ``2_1_floorplan.odb``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline figure
+     - value
+   * - scan-inserted netlist, cells and cell area
+     - 88,804 cells, 13,368.6 um2
+   * - macro area
+     - 24,201.7 um2
+   * - core area at 46%
+     - 81,674.7 um2
+   * - die
+     - 252.56 um x 328.32 um (aspect 1.300)
+   * - core
+     - 250.40 um x 326.16 um, 1.08 um from the die edge
+
+The outline was fixed at RTL freeze and is not changed by later runs.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -605,19 +623,33 @@ macro launches earlier. The SRAM input paths lose the same 20 to 30 ps of
 setup time, which they can spare. These figures rest on the typical-only SRAM
 model and are estimates.
 
+Each SRAM's clock pins get a buffer beside the macro, fed through a second
+buffer that stands at the chosen tree net's driver. The long wire to the
+macro then loads that tap buffer, not the tree net, so the registers below
+the net keep their arrival.
+
 The ``cfg_clk`` tree is balanced to the insertion delay of ``core_clk`` at the
 register file, so that paths between the domains see no more skew than paths
-within one. A chain of buffers behind the ``cfg_clk`` pin, sized after the
-tree is built, brings its register mean to ``core_clk``'s. Registers on port
-paths arrive within 5% of the period of their mean (47 ps on ``core_clk``);
-sign-off's ASAP7 bound is 5% or 30 ps.
+within one. A chain of buffers behind the ``cfg_clk`` pin brings its register
+mean to ``core_clk``'s. It is built last in the clock-tree stage and measured
+after every link, because each earlier step moves the means, and it mixes
+LVT, SLVT and RVT links, because the core tree's insertion grows less from the
+fast to the slow corner than a chain of one flavour does.
+
+Registers on port paths arrive within 5% of the period of their clock's mean
+(47 ps on ``core_clk``), and the flow aims at 30 ps. After the tree, the clock
+driver (gate clone or leaf buffer) of each port register that is more than
+20 ps from the mean at either corner is swapped for the size or threshold
+flavour that brings its registers closest, timed again after each trial.
 
 Each clock gate is cloned before the tree is built, one gate for each group of
-at most 20 nearby registers, placed at the group's centre. The tree builder
-treats gate clock pins like macro pins and would otherwise put all gates on
-one sparse branch with a full subtree under each, so that each gate led its
-own registers by that subtree. With the clones, a gate leads its registers by
-its own delay, and the gated registers arrive with the ungated ones.
+at most 20 nearby registers spanning at most 30 um (width plus height), placed
+at the group's centre. The tree builder treats gate clock pins like macro pins
+and would otherwise put all gates on one sparse branch with a full subtree
+under each, so that each gate led its own registers by that subtree. With the
+clones, a gate leads its registers by its own delay, and the gated registers
+arrive with the ungated ones. The span limit keeps each clone's clock-pin slew
+under the 60 ps that sign-off allows at the typical corner.
 
 Timing budget
 -------------
@@ -910,3 +942,15 @@ whose testbench passes, coverage from RTL freeze, the flow through global
 placement, the early sign-off run on the placed database, and the floorplan
 check. The full rebuild to GDS, with both ECOs and the sign-off runs, is
 ``make signoff`` and runs outside CI.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen as it stands in ``rtl/`` since commit 59a28d9, with
+``PACKER_WIDTH`` at 2. At freeze the bench passes all runs, line coverage is
+99.93% and branch coverage 98.99% against 90% for each, and 29 of 30 mutants
+(19 of 20 in control logic) are caught (``make function``). The frozen RTL
+gives the outline above. From freeze on, an RTL change needs a reason from a
+report, a review or a failing test, and that reason is written in its commit
+message and in the run records (``runs/``). The ECOs leave the frozen RTL as
+it is and apply their changes as patches to a copy.

@@ -32,3 +32,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after synthesis, and scan_en is 0 in functional mode"
+
+# reserved and fixed bits
+[[allow]]
+what = "constant_output"
+names = ["m0_desc_data[12]", "m0_desc_data[13]", "m0_desc_data[14]", "m0_desc_data[15]",
+         "m1_desc_data[12]", "m1_desc_data[13]", "m1_desc_data[14]", "m1_desc_data[15]",
+         "s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "descriptor bits 15:12 are reserved and read 0, and the register file answers OKAY or SLVERR, whose low bit is 0"
