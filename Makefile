@@ -71,8 +71,14 @@ picture:
 	echo "read_db $(RESULTS)/$(STAGE).odb; write_def build/picture/$(STAGE).def" | openroad -exit -no_init
 	$(PYTHON_EXE) flow/scripts/layout_picture.py build/picture/$(STAGE).def build/picture/$(STAGE).png $(RESULTS)/scan_chains.json
 
+# global-route usage per gcell from the stage's guides
+congestion-picture:
+	mkdir -p build/picture
+	echo "read_db $(RESULTS)/5_1_grt.odb; write_def build/picture/5_1_grt.def" | openroad -exit -no_init
+	$(PYTHON_EXE) flow/scripts/congestion_picture.py $(RESULTS)/route.guide build/picture/5_1_grt.def build/picture/5_1_grt_congestion.png
+
 # four-state check in icarus, and its fault run on a patched copy of the RTL
-.PHONY: xcheck xcheck-fault
+.PHONY: xcheck xcheck-fault congestion-picture
 
 xcheck:
 	$(PYTHON) scripts/xcheck.py
