@@ -29,6 +29,8 @@ orfs-%:
 # model, bench and sign-off
 PYTHON ?= python3
 SIGNOFF_CONFIG = signoff/pse.toml
+# for example --record after a change that moves the figures
+SIGNOFF_FLAGS ?=
 RESULTS = build/pse/results/asap7/pse/base
 PLACED_ODB = $(RESULTS)/3_place.odb
 
@@ -58,7 +60,7 @@ ci: model function xcheck xcheck-fault early check-floorplan check-floorplan-fau
 # the target fails if any of them failed
 signoff: final
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	openroad -threads 4 -exit -python scripts/check_targets.py --stage 6_final || status=1; \
 	$(PYTHON) scripts/scan_shift.py --stage 6_final || status=1; \
 	$(PYTHON) scripts/xcheck.py || status=1; \
