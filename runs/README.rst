@@ -58,3 +58,13 @@ record says otherwise. Cells are ``placed_cells`` (no fill, decap or tap).
      - not read
      - not read
      - r04_cts_balance.rst
+   * - 5
+     - detailed route, stopped in its first iteration
+     - +0.6 ps at global route
+     - 0
+     - +10.0 ps at global route
+     - 0
+     - not run
+     - not read
+     - not read
+     - r05_first_route.rst
