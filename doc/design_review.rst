@@ -70,9 +70,10 @@ that covers it.
      - high
      - Each gate's enable is the load enable or the domain's reset. Control
        registers have a synchronous reset and wide data registers none.
-     - core_reset, cfg_reset; four-state simulation and gate simulation not run
-       yet
-     - bench passing, rest open
+     - core_reset, cfg_reset; the four-state check in CI (no control output
+       unknown after reset); sign-off's gatesim from random starts and all
+       ones on the global-routed netlist of run r05
+     - covered, passing
    * - R6
      - A byte limit written to 12,288 let a 10,000-byte page wrap the 8 KB
        heap and overwrite words 0 to 56 without an overflow flag. A value
