@@ -110,3 +110,25 @@ targets:
 
 targets-faults:
 	openroad -threads 4 -exit -python tests/checks/targets_faults.py --stage $(TARGETS_STAGE)
+
+# hand-off views from the final database: make views
+# each view and corner in a session of its own, because a session with both corners loaded
+# gives the fast view the slow clock-to-output
+VIEWS_DIR = $(CURDIR)/build/views
+VIEWS_DATABASE = $(CURDIR)/$(RESULTS)/6_final.odb
+VIEWS_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl \
+  LOG_DIR=$(VIEWS_DIR)/logs VIEWS_DIR=$(VIEWS_DIR) VIEWS_DATABASE=$(VIEWS_DATABASE)
+
+.PHONY: views views-abstract views-netlist views-slow views-fast
+
+views: views-abstract views-netlist views-slow views-fast
+	cp $(RESULTS)/6_final.gds $(VIEWS_DIR)/pse.gds
+
+views-abstract: final
+	$(VIEWS_RUN) VIEWS_KIND=abstract RUN_LOG_NAME_STEM=abstract
+
+views-netlist: final
+	$(VIEWS_RUN) VIEWS_KIND=netlist RUN_LOG_NAME_STEM=netlist
+
+views-slow views-fast: views-%: final
+	$(VIEWS_RUN) VIEWS_KIND=timing VIEWS_CORNER=$* RUN_LOG_NAME_STEM=timing_$*

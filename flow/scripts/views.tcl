@@ -1,0 +1,162 @@
+set kind $::env(VIEWS_KIND)
+set out_dir $::env(VIEWS_DIR)
+set database [expr {[info exists ::env(VIEWS_DATABASE)] ? $::env(VIEWS_DATABASE) : "$::env(RESULTS_DIR)/6_final.odb"}]
+if {![file exists $database]} {
+  utl::error FLW 980 "no database at $database"
+}
+file mkdir $out_dir
+
+if {$kind eq "abstract"} {
+  read_db $database
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer M7]
+  set die [$block getDieArea]
+
+  # The router's obstructions on every third M7 track mark the tracks that the top keeps for its
+  # buses. The abstract leaves each of them open, widened by the M7 spacing on both sides so that
+  # a wire on it clears the cover beside it.
+  set spacing [$layer getSpacing]
+  set open {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] ne $layer} {
+      continue
+    }
+    if {[$box yMin] > [$die yMin] || [$box yMax] < [$die yMax]} {
+      utl::error FLW 981 "M7 obstruction at x [$box xMin] does not span the die"
+    }
+    lappend open [list [expr {[$box xMin] - $spacing}] [expr {[$box xMax] + $spacing}]]
+  }
+  if {![llength $open]} {
+    utl::error FLW 982 "no M7 track reservation in $database"
+  }
+  set open [lsort -integer -index 0 $open]
+
+  # power straps must lie between the open tracks
+  foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [$wire getTechLayer] ne $layer} {
+          continue
+        }
+        foreach strip $open {
+          if {[$wire xMax] > [lindex $strip 0] && [$wire xMin] < [lindex $strip 1]} {
+            utl::error FLW 983 "[$net getName] strap at x [$wire xMin] lies on a reserved M7 track"
+          }
+        }
+      }
+    }
+  }
+
+  # M7 cover between the open tracks
+  set dbu [$block getDbUnitsPerMicron]
+  set y_min [expr {[$die yMin] / double($dbu)}]
+  set y_max [expr {[$die yMax] / double($dbu)}]
+  set rects {}
+  set x [$die xMin]
+  foreach strip [concat $open [list [list [$die xMax] [$die xMax]]]] {
+    if {[lindex $strip 0] > $x} {
+      lappend rects [format "     RECT  %g %g %g %g ;" [expr {$x / double($dbu)}] $y_min \
+        [expr {[lindex $strip 0] / double($dbu)}] $y_max]
+    }
+    set x [lindex $strip 1]
+  }
+
+  # Every other occupied layer keeps the cover over the whole die, pins included, which the
+  # router accepts for pins on the die edge.
+  set full_lef $out_dir/pse_full.lef
+  write_abstract_lef -bloat_occupied_layers $full_lef
+  set input [open $full_lef]
+  set text [read $input]
+  close $input
+  file delete $full_lef
+
+  set obs [string first "\n  OBS\n" $text]
+  set pins [string range $text 0 $obs]
+  set obstructions [string range $text [expr {$obs + 1}] end]
+  if {$obs < 0 || [regexp -all {\n    LAYER M7 ;\n} $obstructions] != 1} {
+    utl::error FLW 984 "the abstract has no single M7 cover to replace"
+  }
+  regsub {(\n    LAYER M7 ;\n)(     RECT[^\n]*\n)+} $obstructions "\\1[join $rects \n]\n" obstructions
+  set output [open $out_dir/pse.lef w]
+  puts -nonewline $output $pins$obstructions
+  close $output
+  utl::info FLW 985 "pse.lef: M7 open on [llength $open] reserved tracks, covered in [llength $rects] strips"
+
+} elseif {$kind eq "netlist"} {
+  read_db $database
+
+  # fill, decap and taps stay out of the netlist
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL ENDCAP}} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $out_dir/pse.v
+
+} elseif {$kind eq "timing"} {
+  set corner $::env(VIEWS_CORNER)
+  suppress_message STA 1212
+  foreach library $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty $library
+  }
+  read_db $database
+
+  # The functional mode is what the top times, while the flow's own constraints leave scan_en
+  # free for hold repair. The driving cells come out because write_timing_model adds the clock
+  # port's driver to every arc.
+  set source_sdc [file normalize [file join [file dirname [info script]] ../../constraints/pse_func.sdc]]
+  set input [open $source_sdc]
+  set text [read $input]
+  close $input
+  set kept [list "# views are made on the built tree" "set ::clock_tree_built 1" ""]
+  foreach line [split $text \n] {
+    if {![regexp {^\s*set_driving_cell\M} $line]} {
+      lappend kept $line
+    }
+  }
+  set view_sdc $out_dir/pse_$corner.sdc
+  set output [open $view_sdc w]
+  puts -nonewline $output [join $kept \n]
+  close $output
+  read_sdc $view_sdc
+
+  # parasitics
+  # M8 and M9 have no resistance in the platform, so they take the extraction rules' values
+  source $::env(SET_RC_TCL)
+  set_wire_rc -clock -layer M5
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  set spef [file rootname $database].spef
+  set view_spef $out_dir/pse_$corner.spef
+  set routed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+      set routed 1
+      break
+    }
+  }
+  if {[file exists $spef]} {
+    file copy -force $spef $view_spef
+    read_spef $view_spef
+  } elseif {$routed} {
+    # The platform's extraction rules hold a single process corner, so both corners get the same
+    # parasitics and differ only in their cell libraries.
+    define_process_corner -ext_model_index 0 $corner
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $view_spef
+    read_spef $view_spef
+  } else {
+    utl::warn FLW 986 "$database has no detailed routing, so its parasitics are estimated from placement"
+    estimate_parasitics -placement -spef_file $view_spef
+  }
+
+  write_timing_model -library_name pse_$corner -cell_name pse $out_dir/pse_$corner.lib
+  file rename -force $view_sdc $out_dir/pse.sdc
+
+} else {
+  utl::error FLW 987 "VIEWS_KIND is $kind, not abstract, netlist or timing"
+}
