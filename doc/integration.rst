@@ -162,30 +162,47 @@ budget between its grid and the blocks.
 Hand-off views
 --------------
 
-``make views`` builds the hand-off views from the routed database. Each of
-the three revisions (the base, ECO 1, and ECO 1 plus 2) gets a separate set,
-in the same outline and with the same pins.
+``make views`` builds the hand-off views from the routed database into
+``build/views``. Each of the three revisions (the base, ECO 1, and ECO 1 plus
+2) gets a separate set, in the same outline and with the same pins.
 
 .. list-table::
    :header-rows: 1
 
    * - view
+     - file
      - contents
    * - GDS
+     - ``pse.gds``
      - the block's layout
    * - LEF
-     - abstract with pins, supply pins and obstructions, and the reserved M7
-       tracks left free
+     - ``pse.lef``
+     - abstract with pins, supply pins and obstructions over the whole die,
+       with the 1,315 reserved M7 tracks left open
    * - Liberty
-     - one file per corner (SS 0.63 V 100 C, TT 0.7 V 25 C, FF 0.77 V 0 C),
-       each written with that corner alone loaded
+     - ``pse_slow.lib``, ``pse_fast.lib``
+     - timing models at SS 0.63 V 100 C and FF 0.77 V 0 C, each written in a
+       session with that corner alone loaded, from the functional constraints
+       without driving cells
    * - netlist
-     - the final gate-level Verilog, scan included
+     - ``pse.v``
+     - the final gate-level Verilog, scan included, without fill, decap and
+       tap cells
    * - SPEF
-     - the extracted parasitics of the final layout
+     - ``pse_slow.spef``, ``pse_fast.spef``
+     - the extracted parasitics of the final layout (one extraction rule set,
+       so both files are the same)
    * - SDC
-     - one file per mode (``func``, ``shift``), arranged by clock and
-       interface
+     - ``pse.sdc``
+     - the functional constraints the timing models were written with
+
+The timing models carry the SDC's derates (5% on cells and nets, 10% on the
+SRAMs), so the chip must not derate the block again. Their supply pins
+appear as plain inputs, and their area is the cell area (38,823 um2 on the
+global-routed database), not the footprint. ``pse.sdc`` sources the sign-off
+command's mean-arrival procedures for its port budgets. No TT model and no
+shift-mode model are built, and the shift constraints are
+``constraints/pse_shift.sdc``.
 
 ECO 1 awaits approval on the customer's data, so both the base and the ECO
 revisions are delivered. All revisions have the same ports. ECO 2 adds the

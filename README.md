@@ -18,39 +18,40 @@ are in [doc/interface.rst](doc/interface.rst), integration notes in
 
 ## Status
 
-The block is **not signed off**. The RTL of both channels passes the bench,
-coverage and mutation checks, and the design is placed on its floorplan at the
-real clock within the placement gate. A first clock tree and global route
-(run r03) showed no routing overflow but hold misses of up to 288 ps, caused by
-the balance of the `cfg_clk` tree and of the gated subtrees against
-`core_clk`. With clock gates cloned per register group and `cfg_clk` delayed
-to match (run r04), hold is met at both corners before routing (+6.8 ps) with
-setup at -0.3 ps, while 94 port registers still arrive more than 30 ps from
-the mean. Detailed routing, GDS and a whole sign-off run have not been done
-yet, the RTL is not frozen, and the ECOs are not started. Open items are
-listed in `signoff/pending`.
+The block is **not signed off**. The RTL is **frozen** (unchanged since
+commit 59a28d9, see the specification's RTL freeze section): it passes the
+bench, coverage and mutation checks, and its scan netlist fixes the outline
+at 252.56 x 328.32 um (13,368.6 um2 of cells and 24,201.7 um2 of macros at
+46%). Run r05, a clean-checkout pass, reached detailed routing with no
+global-route overflow, and sign-off's logic checks (equivalence, RTL match,
+crossings, structure, gate-level simulation) pass on its global-routed
+database. Run r06 rebuilt the clock tree with the current hooks, which put
+every port register within 30 ps of its clock's mean (94 were outside in
+r04), and is being routed. No layout has yet been through the whole sign-off
+run, and the ECOs are not started. Open items are listed in
+`signoff/pending`.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 0.9375 ns at SS, 0.63 V, 100 C | timed through placement only | r02 |
+| clock | 0.9375 ns at SS, 0.63 V, 100 C | setup +3.4 ps at global route, flow's estimate, not signed off | r06 |
 | setup WNS after placement (slow corner, OCV, uncertainty) | -47 ps or better | -7.9 ps (TNS -7.9 ps) | r02 |
+| hold at FF | no violation | +10.0 ps at global route, flow's estimate | r06 |
 | long-value rate | 990 beats per 1,000 cycles | 997 | bench `workload` |
 | short-value rate per unit of packer width | 990 values per 1,000 cycles | 995 (1,990 at width 2) | bench `workload` |
-| placed cells | about 50,000 | 88,557 (miss, listed in signoff/pending) | r02 |
-| utilization | 46% of the scan netlist | 46.56% as placed | r02 |
-| aspect ratio | 1.3 | 1.300 (252.56 x 328.32 um) | r02 |
-| SLVT share | 32% or less | 5.1% | r02 |
-| RTL line and branch coverage | 90% | 99.9% lines, 99.1% branches | `make function` |
-| mutants caught | 85% of 30, 70% of 20 in control | 93%, 95% | `make function` |
+| placed cells | about 50,000 | 103,213 after the tree (miss, listed in signoff/pending) | r06 |
+| utilization | 46% of the scan netlist | 46.00% frozen, 48.43% after the tree | r06 |
+| aspect ratio | 1.3 | 1.300 (252.56 x 328.32 um) | r06 |
+| SLVT share | 32% or less | 4.5% | r06 |
+| port registers from their clock's mean | within 5% of the period | worst -27.1 ps, none beyond 30 ps, placement parasitics | r06 |
+| `cfg_clk` register mean against `core_clk`'s | balanced | +13.2 ps slow, -9.9 ps fast | r06 |
+| RTL line and branch coverage | 90% | 99.93% lines, 98.99% branches | `make function` on 666b980 |
+| mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 95% | `make function` on 666b980 |
 | static IR drop per rail | 3% | not run | |
-| global-route overflow | 0 | 0 (13.9% of resources used) | r03 |
-| hold at FF | no violation | +6.8 ps after the tree, placement parasitics, not routed | r04 |
+| global-route overflow | 0 | 0 (13.83% of resources used) | r06 |
 
-Run r02 placed the RTL of commit 59a28d9 with the flow of commit 1962474. The bench,
-coverage and mutant figures come from `make function` on commit f7dea41. The runs are
-recorded in [runs/README.rst](runs/README.rst).
+The runs are recorded in [runs/README.rst](runs/README.rst).
 
 ## Using it
 
