@@ -132,3 +132,23 @@ views-netlist: final
 
 views-slow views-fast: views-%: final
 	$(VIEWS_RUN) VIEWS_KIND=timing VIEWS_CORNER=$* RUN_LOG_NAME_STEM=timing_$*
+
+# timing ECO on the routed database, written as 6_1_fill of the eco variant and finished there
+# by the flow's own report and GDS steps: make timing-eco ECO_SPEF_DIR=build/signoff/pse/parasitics
+# Without ECO_SPEF_DIR the script extracts with the platform's rules.
+ECO_INPUT_ODB ?= $(RESULTS)/6_final.odb
+ECO_INPUT_SDC ?= $(RESULTS)/6_final.sdc
+ECO_SPEF_DIR ?=
+ECO_SETUP_MARGIN ?= 5
+ECO_HOLD_MARGIN ?= 5
+ECO_RESULTS = build/pse/results/asap7/pse/eco
+
+.PHONY: timing-eco
+timing-eco:
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/timing_eco.tcl \
+	  RUN_LOG_NAME_STEM=6_0_timing_eco \
+	  ECO_INPUT_ODB=$(abspath $(ECO_INPUT_ODB)) ECO_INPUT_SDC=$(abspath $(ECO_INPUT_SDC)) \
+	  ECO_SPEF_DIR=$(if $(ECO_SPEF_DIR),$(abspath $(ECO_SPEF_DIR))) \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	ls -l $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.gds
