@@ -29,6 +29,8 @@ places = {}
 comps = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
 for m in re.finditer(r"\n\s*- (\S+) (\S+) [^;]*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", comps):
     inst, master, x, y, orient = m.group(1), m.group(2), int(m.group(3)), int(m.group(4)), m.group(5)
+    if master.startswith(("FILLER", "DECAP")):
+        continue
     w, h = sizes.get(master, (0, 0))
     w, h = int(w * units), int(h * units)
     if orient in ("E", "W", "FE", "FW"):
