@@ -152,3 +152,21 @@ timing-eco:
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	ls -l $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.gds
+
+# wiring repairs on the routed database, written as 6_1_fill of the eco variant and finished
+# by the flow's own report and GDS steps: make reroute-eco
+# ECO_REROUTE_NETS lists nets whose wires are destroyed and routed again. ECO_VIA_MOVES takes
+# a net, the x and y of one of its via stacks and the new x (um) for each via moved by hand.
+# The read data net below reaches its length page pin 48 nm above the corner of the suffix
+# packer's buffer, where the via on the nearest M5 track is 2 nm short of the wide-metal spacing.
+ECO_REROUTE_NETS ?=
+ECO_VIA_MOVES ?= u_channel0.u_back.u_length_page.g_bank[1].u_ram.read_data[0] 234.732 243.276 234.748
+
+.PHONY: reroute-eco
+reroute-eco:
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/reroute_eco.tcl \
+	  RUN_LOG_NAME_STEM=6_0_reroute_eco \
+	  ECO_INPUT_ODB=$(abspath $(ECO_INPUT_ODB)) ECO_INPUT_SDC=$(abspath $(ECO_INPUT_SDC)) \
+	  ECO_REROUTE_NETS='$(ECO_REROUTE_NETS)' ECO_VIA_MOVES='$(ECO_VIA_MOVES)'
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	ls -l $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.gds

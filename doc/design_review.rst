@@ -103,7 +103,9 @@ that covers it.
        most SRAM input hold buffers. The outline uses the scan netlist's area
        and the routed utilization is reported beside it.
      - runs r01 and r02: 113,420 and then 88,542 cells at synthesis, 88,557
-       placed; hold buffers are counted after the clock tree
+       placed; run r06: 104,466 after routing (13,123 hold buffers at the
+       tree, 1,247 at global route), utilization 46.00% from the scan
+       netlist and 48.54% routed
      - open, size miss listed in signoff/pending
    * - R9
      - The 160 um heap and length row covers the middle of the north edge, so
@@ -152,8 +154,10 @@ that covers it.
      - The two clock pins may differ by at most 20 ps, a requirement on chip
        integration, and the SDC adds 20 ps to the setup and hold uncertainty
        between the two clocks.
-     - the SDC's inter-clock uncertainty; sign-off timing not run yet
-     - open
+     - the SDC's inter-clock uncertainty; sign-off of run r06, whose hold
+       misses on ``core_clk`` to ``cfg_clk`` paths (-21.3 ps) show the 28 ps
+       uncertainty at work against a ``cfg_clk`` tree 57 ps late
+     - open, hold miss listed in signoff/pending
    * - S4
      - With 8,180 heap bytes against a limit of 8,192, a long value with a
        40-byte suffix over two beats could be recorded at 40 bytes with 12 in

@@ -211,6 +211,9 @@ per-channel cap flags in ``CAP_STATUS``, which reads 0 in the other two.
 Not yet delivered
 -----------------
 
-Everything after placement is open at this point. The clock tree, routing,
-extraction, sign-off, both ECOs and the views that ``make views`` builds do
-not exist yet, and no figure in these notes is a measured result.
+The base layout of run r06 is routed and has been through the whole
+sign-off, which it does not yet pass (hold on ``core_clk`` to ``cfg_clk``
+paths, static IR drop and one routing spacing marker). Both ECOs are not
+started, and the views have been built only on a global-routed copy, not yet
+on the final database. A figure in these notes is a limit unless a run or
+database is named with it.

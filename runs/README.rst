@@ -68,3 +68,13 @@ record says otherwise. Cells are ``placed_cells`` (no fill, decap or tap).
      - not read
      - not read
      - r05_first_route.rst
+   * - 6
+     - GDS and the whole sign-off (routing, ir and slack fail)
+     - +24.4 ps (sign-off, SS)
+     - 0
+     - -21.3 ps (sign-off, SS), -17.5 ps (FF)
+     - 0
+     - 1 (M4 spacing, routing check); drc check passes
+     - 15,113 um2
+     - 104,466
+     - r06_route.rst

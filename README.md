@@ -9,7 +9,7 @@ and suffix lengths, and returns the encoded page on a 256-bit AXI4-Stream with
 a 64-bit size descriptor. A 32-bit AXI4-Lite port on `cfg_clk` (533 MHz) holds
 the limits, enables and counters. Each channel has ten SRAM macros, 20 in all.
 
-<img src="runs/r02_place.png" width="300" alt="placed layout: macros in blue with their pin edges in red, flops green, logic grey, buffers yellow, scan chains white">
+<img src="runs/r06_final.png" width="300" alt="final layout of run r06: macros outlined in blue with their pin edges in red, flops green, logic grey, buffers yellow, scan chains white, pins magenta">
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), integration notes in
@@ -19,39 +19,51 @@ are in [doc/interface.rst](doc/interface.rst), integration notes in
 ## Status
 
 The block is **not signed off**. The RTL is **frozen** (unchanged since
-commit 59a28d9, see the specification's RTL freeze section): it passes the
-bench, coverage and mutation checks, and its scan netlist fixes the outline
-at 252.56 x 328.32 um (13,368.6 um2 of cells and 24,201.7 um2 of macros at
-46%). Run r05, a clean-checkout pass, reached detailed routing with no
-global-route overflow, and sign-off's logic checks (equivalence, RTL match,
-crossings, structure, gate-level simulation) pass on its global-routed
-database. Run r06 rebuilt the clock tree with the current hooks, which put
-every port register within 30 ps of its clock's mean (94 were outside in
-r04), and is being routed. No layout has yet been through the whole sign-off
-run, and the ECOs are not started. Open items are listed in
-`signoff/pending`.
+commit 59a28d9, see the specification's RTL freeze section), and its scan
+netlist fixes the outline at 252.56 x 328.32 um (13,368.6 um2 of cells and
+24,201.7 um2 of macros at 46%). Run r06 took the full design to a routed GDS
+and through the whole sign-off run in both modes: 24 checks pass (among them
+equivalence, RTL match, crossings, gate-level simulation, LVS, the kit's DRC
+deck, clocks with every port register within 30 ps of its clock's mean,
+electrical rules and setup, met by 24.4 ps at SS) and three fail:
+
+* slack: hold on 17 to 53 `core_clk` to `cfg_clk` paths, worst -21.3 ps,
+  because the `cfg_clk` register mean ends 57 ps late at SS once extracted;
+* ir: 3.82% drop on VDD and 3.10% on VSS against 3%, at channel 0's prefix
+  block buffer;
+* routing: one M4 spacing violation where two macros of channel 0 touch
+  corner to corner.
+
+These are listed with their figures in `signoff/pending`. A timing ECO on
+the routed database was started and is not finished. The ECOs of the
+specification are not started.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 0.9375 ns at SS, 0.63 V, 100 C | setup +3.4 ps at global route, flow's estimate, not signed off | r06 |
+| setup at SS, 0.9375 ns, OCV and uncertainty | no violation | +24.4 ps (sign-off) | r06 |
+| hold at SS, TT and FF | no violation | -21.3, -19.4 and -17.5 ps on `core_clk` to `cfg_clk` paths (miss, in signoff/pending) | r06 |
 | setup WNS after placement (slow corner, OCV, uncertainty) | -47 ps or better | -7.9 ps (TNS -7.9 ps) | r02 |
-| hold at FF | no violation | +10.0 ps at global route, flow's estimate | r06 |
 | long-value rate | 990 beats per 1,000 cycles | 997 | bench `workload` |
 | short-value rate per unit of packer width | 990 values per 1,000 cycles | 995 (1,990 at width 2) | bench `workload` |
-| placed cells | about 50,000 | 103,213 after the tree (miss, listed in signoff/pending) | r06 |
-| utilization | 46% of the scan netlist | 46.00% frozen, 48.43% after the tree | r06 |
+| placed cells | about 50,000 | 104,466 after routing (miss, in signoff/pending) | r06 |
+| utilization | 46% of the scan netlist | 46.00% frozen, 48.54% routed | r06 |
 | aspect ratio | 1.3 | 1.300 (252.56 x 328.32 um) | r06 |
-| SLVT share | 32% or less | 4.5% | r06 |
-| port registers from their clock's mean | within 5% of the period | worst -27.1 ps, none beyond 30 ps, placement parasitics | r06 |
-| `cfg_clk` register mean against `core_clk`'s | balanced | +13.2 ps slow, -9.9 ps fast | r06 |
-| RTL line and branch coverage | 90% | 99.93% lines, 98.99% branches | `make function` on 666b980 |
-| mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 95% | `make function` on 666b980 |
-| static IR drop per rail | 3% | not run | |
+| SLVT share | 32% or less | 4.49% | r06 |
+| port registers from their clock's mean | within 5% of the period | worst +27.9 ps, none beyond 30 ps (extracted); sign-off clocks check passes | r06 |
+| `cfg_clk` register mean against `core_clk`'s | balanced at the register file | +56.6 ps at SS, +16.8 ps at FF (extracted) | r06 |
+| static IR drop per rail | 3% | 3.82% VDD, 3.10% VSS at 205 mW (miss, in signoff/pending) | r06 |
 | global-route overflow | 0 | 0 (13.83% of resources used) | r06 |
+| M7 reservation | every third track free | 0 wires on the 1,315 reserved tracks | r06 |
+| DRC | kit deck, no class beyond a stock block's | drc check passes; routing check finds 1 M4 spacing (miss) | r06 |
+| scan | 16 chains shift | 16 of 16 pass on the final netlist | r06 |
+| RTL line and branch coverage | 90% | 99.93% lines, 98.99% branches | r06 sign-off |
+| mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 95% | `make function` on 666b980 |
+| `make signoff` from a clean checkout | recorded | about 5.2 hours and 35.6 GB peak at eight threads, in two parts | r05, r06 |
 
-The runs are recorded in [runs/README.rst](runs/README.rst).
+The figures are from run r06's sign-off run and the project's checks on its
+final database. The runs are recorded in [runs/README.rst](runs/README.rst).
 
 ## Using it
 
@@ -76,8 +88,18 @@ minutes on this machine, most of it the flow to placement.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make final` (the flow stages, eight threads each), `make model`,
-`make vectors` (regenerates the bench vectors from the model), `make function`
-and `make signoff` (the whole sign-off on the finished layout).
+`make vectors` (regenerates the bench vectors from the model) and `make
+function`. `make signoff` builds the layout to GDS, runs the whole sign-off
+and then the project's own checks on the final database
+(`scripts/check_targets.py` for outline, SLVT share, port-register arrival,
+global-route overflow, the M7 reservation, pins and routing layers, the scan
+shift of the final netlist and the four-state check); it took about 5.2 hours
+and 35.6 GB at eight threads (run r06), and it fails if any of them fails.
+`make targets-faults` shows each target check failing on a bad copy. `make
+views` writes the hand-off views, `make congestion-picture` draws the
+global-route usage, and `make timing-eco` and `make reroute-eco` are the
+scripted ECO stages on the routed database (both write the `eco` variant;
+neither has yet produced a signed-off result).
 
 ## Layout of the repository
 
