@@ -185,6 +185,11 @@ Project checks on the final database, from the same target:
    16 passed, 0 failed          (scan shift of 6_final: 2,844 cycles, chains of 1,293 and 1,294 flops and cfg_clk's 206)
    XCHECK PASS
 
+``tests/checks/targets_faults.py --stage 6_final`` then made one bad copy
+for each target check and each was caught, with all checks passing on the
+clean inputs (``clean inputs: exit 0``, ten ``CAUGHT`` lines, ``FAULTS
+PASS``).
+
 Wall time and memory
 --------------------
 
