@@ -83,8 +83,9 @@ lock,design,bench,coverage,mutants`, the flow through placement, `signoff run
 signoff/pse.toml --early` on the placed database, and the floorplan and scan
 check (`scripts/check_floorplan.py`) with its deliberate faults, the four-state
 check (`scripts/xcheck.py`) and the scan shift simulation of the placed
-netlist (`scripts/scan_shift.py`). From a clean clone it took 30 and 35
-minutes on this machine, most of it the flow to placement.
+netlist (`scripts/scan_shift.py`). From a clean clone with an empty HOME it
+took 30 and 35 minutes on earlier commits and 34.4 minutes on commit 15811c7
+(beside a routing run), most of it the flow to placement.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make final` (the flow stages, eight threads each), `make model`,
