@@ -63,6 +63,9 @@ export PSE_SDC = $(SDC_FILE)
 # cfg_clk's register mean against core_clk's on placement estimates, per corner, in ps
 export PSE_CFG_CHAIN_TARGET = slow -43 fast -27
 export HOLD_SLACK_MARGIN = 10
+# Repair keeps slews 20% under the library limit: run 7's extracted slew on one long scan link
+# was 10% over the limit that the estimate had met.
+export SLEW_MARGIN = 20
 # Clock gates are cloned ahead of the tree and sit on its macro branch, one per group of about
 # twenty registers, so that branch clusters them as closely as the register branch clusters flops.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \

@@ -99,8 +99,9 @@ proc offset_error {entries} {
 
 proc driver_choices {master} {
   if {[string match ICGx*_ASAP7_75t_* $master]} {
-    return {ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R
-      ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
+    # no RVT gate, whose enable setup is 20 to 25 ps longer at the slow corner (cts_pre.tcl)
+    return {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
+      ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
   }
   if {[regexp {^BUFx(\d+f?)_ASAP7_75t_} $master -> size]} {
     set sizes {8 10 12 16f 24}
@@ -584,7 +585,7 @@ source $::env(PSE_FLOW)/scan_restitch.tcl
 
 # enables of cloned clock gates reach several gates across their register
 estimate_parasitics -placement
-repair_design
+repair_design_helper
 
 repair_timing_helper
 detailed_placement

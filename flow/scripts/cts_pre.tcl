@@ -47,9 +47,12 @@ proc sink_groups {sinks size span} {
   return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]] $size $span] [sink_groups [lrange $sorted $half end] $size $span]]
 }
 
+# The gates are of the lowest threshold: at the slow corner the enable of ICGx4 needs 62 to 70 ps of
+# setup in RVT and 37 to 45 ps in SLVT, and a gate's enable, often from a port or late logic, has
+# less time than a register's data since the gate takes its clock ahead of its registers.
 set gate_group_size 20
 set gate_group_span [expr {30 * [$block getDbUnitsPerMicron]}]
-set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
 set ::gate_nets {}
 set clones 0
 foreach gate [$block getInsts] {

@@ -205,6 +205,12 @@ proc take_subtree {node} {
 
 set ::scan_boxes [dict create]
 set plan [scan_plan $domains $chain_count]
+set flop_at [dict create]
+dict for {net flops} $::scan_leaves {
+  foreach flop $flops {
+    dict set flop_at [lindex $flop 0] [lrange $flop 1 2]
+  }
+}
 
 # one walk a domain, cut into chains of equal count, each walk starting at its first scan input
 set chains {}
@@ -218,9 +224,36 @@ foreach {clock count} $plan {
   set ::scan_here [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
   set ::scan_order {}
   take_subtree [dict get $roots $clock]
+  # The cuts of one walk fall anywhere in the die, while the scan ports sit together. The flop
+  # that drives a scan output is timed against the port's output delay at the functional period,
+  # so each chain ends on the flop of its domain nearest its scan output buffer, and the long hop
+  # moves inside the chain, between two flops, where the whole period is left for it.
+  set tails {}
+  for {set part 0} {$part < $count} {incr part} {
+    set output [$block findInst "scan_out_[expr {$first + $part}]_buffer"]
+    if {$output eq "NULL"} {
+      utl::error FLW 954 "scan_out_[expr {$first + $part}]_buffer is missing, the chains were not stitched at placement"
+    }
+    set box [$output getBBox]
+    set point [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    set nearest 0
+    set nearest_distance ""
+    set index 0
+    foreach inst $::scan_order {
+      set length [distance $point [dict get $flop_at $inst]]
+      if {$nearest_distance eq "" || $length < $nearest_distance} {
+        set nearest $index
+        set nearest_distance $length
+      }
+      incr index
+    }
+    lappend tails [lindex $::scan_order $nearest]
+    set ::scan_order [lreplace $::scan_order $nearest $nearest]
+  }
   set size [llength $::scan_order]
   for {set part 0} {$part < $count} {incr part} {
-    lappend chains [list $clock [lrange $::scan_order [expr {$part * $size / $count}] [expr {($part + 1) * $size / $count - 1}]]]
+    lappend chains [list $clock [concat [lrange $::scan_order [expr {$part * $size / $count}] [expr {($part + 1) * $size / $count - 1}]] \
+      [list [lindex $tails $part]]]]
   }
   incr first $count
 }
