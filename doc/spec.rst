@@ -443,7 +443,12 @@ stitched after global placement, each domain cut near the centre line so that
 no chain runs from one channel to the other, and in 2.16 um bands inside each
 part. Once the clock tree is built, they are stitched again along the tree,
 depth first, so that consecutive flops share a clock leaf wherever they can
-and a link between the gated and the ungated trees is rare. A link between
+and a link between the gated and the ungated trees is rare. Each chain then
+ends on the flop of its domain nearest its scan output buffer, because the cut
+points of one walk can lie anywhere in the die while the scan ports sit
+together, and the path from the last flop to ``scan_out`` is timed at the
+functional period. The long hop that this leaves runs between two flops of the
+chain, where the whole period is available. A link between
 two leaves that share only the port-side buffers needs about two hold buffers
 at the fast corner, one within a leaf none. With about 19,600 flops
 (first synthesis), a ``core_clk`` chain holds about 1,300. Each clock gate's test
@@ -676,6 +681,15 @@ under each, so that each gate led its own registers by that subtree. With the
 clones, a gate leads its registers by its own delay, and the gated registers
 arrive with the ungated ones. The span limit keeps each clone's clock-pin slew
 under the 60 ps that sign-off allows at the typical corner.
+
+The gates are placed as ``ICGx4_ASAP7_75t_SL``, and the port-register trim
+chooses only among LVT and SLVT gates. At the slow corner the enable of the
+RVT gate needs 62 to 70 ps of setup and that of the SLVT gate 37 to 45 ps. A
+gate takes its clock ahead of its registers, and several enables come from
+ports or late logic, so the enable is the tight side of a gated register. With
+RVT gates, the readout's output-gate enables from ``m0_axis_tready`` read
+-9.3 ps after the clock tree, and +79.8 ps with SLVT gates (clock-tree stage
+on run r07's placement, estimates).
 
 Timing budget
 -------------

@@ -185,7 +185,16 @@ session of its own and applies only the threshold swaps (commit fc7e2b1),
 and the routing stage's end was run again that way on the database written
 before the trim (same swap, same offsets). The final DEF of that rerun holds
 154,992 patch rectangles again, and the GDS merge printed no ``Joining path``
-warning. Its sign-off had not finished when this record was written.
+warning.
+
+The sign-off of that database (``make signoff``, 42 minutes to the last
+section) passes routing, lvs and drc, and fails only slack and electrical,
+with the same figures as before::
+
+    PASS  lvs          7 of 7 items passed, 891 s
+    PASS  drc          3 of 3 items passed, 2067 s
+    PASS  routing      6 of 6 items passed, 2517 s
+    SIGNOFF FAIL pse (not signed off): 26 passed; failed: slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 The hold misses at FF are 35 SRAM input pins (window and block buffer
 macros, whose clocks the tree does not yet bring 20 to 30 ps early, see
@@ -200,4 +209,4 @@ ps, SLVT 4.50%, routed utilization 48.52%, no wire on the reserved M7
 tracks), the scan shift of 6_final (16 of 16 chains) and ``XCHECK PASS``.
 
 Not checked in this run: the lock (the clone has no locked limits beside
-it), and nothing ran on the routed database after the fix of the trim.
+it).
