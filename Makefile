@@ -125,27 +125,52 @@ targets:
 targets-faults:
 	openroad -threads 4 -exit -python tests/checks/targets_faults.py --stage $(TARGETS_STAGE)
 
-# hand-off views from the final database: make views
-# each view and corner in a session of its own, because a session with both corners loaded
-# gives the fast view the slow clock-to-output
-VIEWS_DIR = $(CURDIR)/build/views
-VIEWS_DATABASE = $(CURDIR)/$(RESULTS)/6_final.odb
-VIEWS_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl \
-  LOG_DIR=$(VIEWS_DIR)/logs VIEWS_DIR=$(VIEWS_DIR) VIEWS_DATABASE=$(VIEWS_DATABASE)
+# hand-off views of a revision from its final database: make views REVISION=eco1
+# (base, eco1 or eco2). Each view kind and corner has a session of its own, because a session
+# with several corners loaded gives the fast view the slow clock-to-output.
+REVISION ?= base
+VIEWS_DIR = $(CURDIR)/build/views/$(REVISION)
+VIEWS_DATABASE = $(CURDIR)/build/pse/results/asap7/pse/$(REVISION)/6_final.odb
+VIEWS_CORNERS = slow typical fast
+VIEWS_MODES = func shift
+VIEWS_RUN = $(ORFS) NUM_CORES=4 run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl \
+  LOG_DIR=$(VIEWS_DIR)/logs VIEWS_DIR=$(VIEWS_DIR) VIEWS_DATABASE=$(VIEWS_DATABASE) \
+  VIEWS_CORNERS='$(VIEWS_CORNERS)'
 
-.PHONY: views views-abstract views-netlist views-slow views-fast
+.PHONY: views views-database views-gds views-abstract views-netlist views-pins views-parasitics \
+  $(addprefix views-,$(VIEWS_CORNERS)) $(addprefix views-sdc-,$(VIEWS_MODES))
 
-views: views-abstract views-netlist views-slow views-fast
-	cp $(RESULTS)/6_final.gds $(VIEWS_DIR)/pse.gds
+views: views-gds views-abstract views-netlist views-pins views-parasitics \
+  $(addprefix views-,$(VIEWS_CORNERS)) $(addprefix views-sdc-,$(VIEWS_MODES))
 
-views-abstract: final
+# A missing database stops the views rather than start the flow, which takes hours and a
+# detailed route.
+views-database:
+	@test -f $(VIEWS_DATABASE) || { echo "no final database at $(VIEWS_DATABASE): make final, eco1 or eco2 first"; exit 1; }
+
+views-gds: views-database
+	mkdir -p $(VIEWS_DIR)
+	cp $(VIEWS_DATABASE:.odb=.gds) $(VIEWS_DIR)/pse.gds
+
+views-abstract: views-database
 	$(VIEWS_RUN) VIEWS_KIND=abstract RUN_LOG_NAME_STEM=abstract
 
-views-netlist: final
+views-netlist: views-database
 	$(VIEWS_RUN) VIEWS_KIND=netlist RUN_LOG_NAME_STEM=netlist
 
-views-slow views-fast: views-%: final
+views-pins: views-database
+	mkdir -p $(VIEWS_DIR)
+	openroad -exit -no_splash -python flow/scripts/pin_order.py $(VIEWS_DATABASE) $(VIEWS_DIR)/pse_pins.csv
+
+# one extraction, written once per corner
+views-parasitics: views-database
+	$(VIEWS_RUN) VIEWS_KIND=parasitics RUN_LOG_NAME_STEM=parasitics
+
+$(addprefix views-,$(VIEWS_CORNERS)): views-%: views-parasitics
 	$(VIEWS_RUN) VIEWS_KIND=timing VIEWS_CORNER=$* RUN_LOG_NAME_STEM=timing_$*
+
+$(addprefix views-sdc-,$(VIEWS_MODES)): views-sdc-%: views-parasitics
+	$(VIEWS_RUN) VIEWS_KIND=constraints VIEWS_MODE=$* RUN_LOG_NAME_STEM=constraints_$*
 
 # timing ECO on the routed database, written as 6_1_fill of the eco variant and finished there
 # by the flow's own report and GDS steps: make timing-eco ECO_SPEF_DIR=build/signoff/pse/parasitics

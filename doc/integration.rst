@@ -133,7 +133,7 @@ Pins
 Channel 0 is north of channel 1 on both edges, and channel 1's pins mirror
 channel 0's about the horizontal centre line. Inputs are captured and
 outputs driven by registers next to their pins. The exact pin positions
-and the pin order are in the LEF view.
+are in the LEF view, and the pin order in the pin table (``pse_pins.csv``).
 
 Chip routing over the block
 ---------------------------
@@ -162,47 +162,80 @@ budget between its grid and the blocks.
 Hand-off views
 --------------
 
-``make views`` builds the hand-off views from the routed database into
-``build/views``. Each of the three revisions (the base, ECO 1, and ECO 1 plus
-2) gets a separate set, in the same outline and with the same pins.
+``make views`` builds the hand-off views of one revision from its final
+routed database into ``build/views/REVISION``. ``REVISION`` is ``base`` (the
+default), ``eco1`` (ECO 1) or ``eco2`` (ECO 1 plus 2), and the database is
+``6_final.odb`` of the flow variant of the same name (``VIEWS_DATABASE``
+names another database). The targets stop when the database is missing
+rather than start the flow, which takes hours and includes a detailed route.
+Every revision gets the same files in the same outline and with the same
+pins. Each view kind, corner and mode has its own target, and each that runs
+the tool runs in a session of its own, because a session with several corners loaded gives the fast model the slow
+clock-to-output, which would hide hold at the top.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - file
+   * - file
      - contents
-   * - GDS
-     - ``pse.gds``
+     - made by
+   * - ``pse.gds``
      - the block's layout
-   * - LEF
-     - ``pse.lef``
+     - ``views-gds``, a copy of the flow's ``6_final.gds``
+   * - ``pse.lef``
      - abstract with pins, supply pins and obstructions over the whole die,
        with the 1,315 reserved M7 tracks left open
-   * - Liberty
-     - ``pse_slow.lib``, ``pse_fast.lib``
-     - timing models at SS 0.63 V 100 C and FF 0.77 V 0 C, each written in a
-       session with that corner alone loaded, from the functional constraints
-       without driving cells
-   * - netlist
-     - ``pse.v``
+     - ``views-abstract``, ``write_abstract_lef`` with its M7 cover cut
+       into strips between the reserved tracks
+   * - ``pse.v``
      - the final gate-level Verilog, scan included, without fill, decap and
        tap cells
-   * - SPEF
-     - ``pse_slow.spef``, ``pse_fast.spef``
-     - the extracted parasitics of the final layout (one extraction rule set,
-       so both files are the same)
-   * - SDC
-     - ``pse.sdc``
-     - the functional constraints the timing models were written with
+     - ``views-netlist``, ``write_verilog``
+   * - ``pse_pins.csv``
+     - every signal pin once, with its direction, edge, order along the edge
+       from its west or south end, layer and centre (x and y in um)
+     - ``views-pins``, ``flow/scripts/pin_order.py`` on the database, which
+       fails on a pin that is not placed or not on exactly one die edge
+   * - ``pse_slow.spef``, ``pse_typical.spef``, ``pse_fast.spef``
+     - the extracted parasitics of the final layout
+     - ``views-parasitics``, the flow's own extraction (``6_final.spef``)
+       when it is newer than the database, otherwise ``extract_parasitics``
+       with the platform's rules
+   * - ``pse_slow.lib``, ``pse_typical.lib``, ``pse_fast.lib``
+     - timing models at SS 0.63 V 100 C, TT 0.70 V 25 C and FF 0.77 V 0 C
+       in the functional mode
+     - ``views-slow``, ``views-typical``, ``views-fast``,
+       ``write_timing_model`` on that corner's SPEF, with that corner's cell
+       libraries alone and the macros' Liberty
+   * - ``pse_func.sdc``, ``pse_shift.sdc``
+     - the functional and shift constraints as signed off
+     - ``views-sdc-func``, ``views-sdc-shift``, the mode's constraints read
+       on the database with its parasitics at all three corners and written
+       out by ``write_sdc``
 
-The timing models carry the SDC's derates (5% on cells and nets, 10% on the
-SRAMs), so the chip must not derate the block again. Their supply pins
-appear as plain inputs, and their area is the cell area (38,823 um2 on the
-global-routed database), not the footprint. ``pse.sdc`` sources the sign-off
-command's mean-arrival procedures for its port budgets. No TT model and no
-shift-mode model are built, and the shift constraints are
-``constraints/pse_shift.sdc``.
+The platform's extraction rules hold a single process corner, so the three
+SPEF files are the same extraction, and the corners differ only in their cell
+libraries. The SRAM macros have a typical Liberty view only, which every
+corner uses.
+
+Integration gets the constraints as the block was signed off with them,
+including the ``BUFx2_ASAP7_75t_R`` driving cell on every input, so that an
+analysis of ``pse.v`` with a SPEF and one of these files repeats the block's
+own. A chip-level analysis that times the real drivers drops the driving
+cells together with the port delays. The files are written flat: each port
+delay names as its reference pin the register whose clock arrival is nearest
+the mean at all three corners, and the clocks are propagated, so they need
+neither the sign-off command's procedures nor any variable of the flow.
+
+The timing models are written from a copy of the functional constraints
+without the driving cells, because ``write_timing_model`` would add the
+clock port's driver to every arc, while the top times its own drivers. That
+copy is kept beside the session logs (``logs/timing_slow.sdc`` and so on)
+and is not a view. The models carry the constraints' derates (5% on cells
+and nets, 10% on the SRAMs), so the chip must not derate the block again.
+Their supply pins appear as plain inputs, and their area is the cell area,
+not the footprint. No shift-mode model is built, and the shift mode is timed
+with ``pse_shift.sdc``.
 
 ECO 1 awaits approval on the customer's data, so both the base and the ECO
 revisions are delivered. All revisions have the same ports. ECO 2 adds the
@@ -216,6 +249,13 @@ sign-off, which it does not yet pass (hold at the fast and typical corners by
 11.3 ps or less, three slew pins on a scan net, and the router's patch wires,
 lost before the routed database was written). Its static drop is 1.41% on
 VDD and 1.10% on VSS, so the block uses under half of its 3%. The base is not
-frozen, the ECOs are written but not yet routed, and the views have been
-built only on a global-routed copy, not yet on a final database. A figure in
-these notes is a limit unless a run or database is named with it.
+frozen and the ECOs are written but not yet routed, so no revision's views
+are delivered yet. Every view target has been run once on run r07's routed
+database, which is not the signed-off base. There the timing models have a
+cell area of 38,798.6 um2 and clock-to-output arcs of 500.9 to 751.7 ps at
+SS, 386.2 to 565.0 ps at TT and 313.3 to 460.2 ps at FF (at 2.88 fF), ten
+outputs that are tied to a constant have no arc, and the pin table holds the
+1,407 ports of the netlist. OpenSTA alone, reading ``pse.v``,
+``pse_slow.spef`` and ``pse_func.sdc`` with the SS libraries, gives a setup
+slack of +6.6 ps, the figure of that run's sign-off. A figure in these notes is a limit unless a run
+or database is named with it.

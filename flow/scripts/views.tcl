@@ -97,13 +97,43 @@ if {$kind eq "abstract"} {
   }
   write_verilog -remove_cells $physical $out_dir/pse.v
 
+} elseif {$kind eq "parasitics"} {
+  # The platform's extraction rules hold a single process corner, so every corner's file is the
+  # same extraction and the corners differ only in their cell libraries.
+  set spef [file rootname $database].spef
+  if {![file exists $spef] || [file mtime $spef] < [file mtime $database]} {
+    read_db $database
+    set routed 0
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+      }
+    }
+    if {!$routed} {
+      utl::error FLW 986 "$database has no detailed routing to extract"
+    }
+    define_process_corner -ext_model_index 0 typical
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef $::env(LOG_DIR)/pse_extracted.spef
+    write_spef $spef
+  }
+  foreach corner $::env(VIEWS_CORNERS) {
+    file copy -force $spef $out_dir/pse_$corner.spef
+  }
+
 } elseif {$kind eq "timing"} {
   set corner $::env(VIEWS_CORNER)
+  set spef $out_dir/pse_$corner.spef
+  if {![file exists $spef]} {
+    utl::error FLW 988 "no parasitics at $spef"
+  }
   suppress_message STA 1212
   foreach library $::env([string toupper $corner]_LIB_FILES) {
     read_liberty $library
   }
   read_db $database
+  read_spef $spef
 
   # The functional mode is what the top times, while the flow's own constraints leave scan_en
   # free for hold repair. The driving cells come out because write_timing_model adds the clock
@@ -118,45 +148,32 @@ if {$kind eq "abstract"} {
       lappend kept $line
     }
   }
-  set view_sdc $out_dir/pse_$corner.sdc
-  set output [open $view_sdc w]
+  set model_sdc $::env(LOG_DIR)/timing_$corner.sdc
+  set output [open $model_sdc w]
   puts -nonewline $output [join $kept \n]
   close $output
-  read_sdc $view_sdc
-
-  # parasitics
-  # M8 and M9 have no resistance in the platform, so they take the extraction rules' values
-  source $::env(SET_RC_TCL)
-  set_wire_rc -clock -layer M5
-  set_layer_rc -layer M8 -resistance 8.4e-3
-  set_layer_rc -layer M9 -resistance 8.9e-3
-  set spef [file rootname $database].spef
-  set view_spef $out_dir/pse_$corner.spef
-  set routed 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getWire] ne "NULL"} {
-      set routed 1
-      break
-    }
-  }
-  if {[file exists $spef]} {
-    file copy -force $spef $view_spef
-    read_spef $view_spef
-  } elseif {$routed} {
-    # The platform's extraction rules hold a single process corner, so both corners get the same
-    # parasitics and differ only in their cell libraries.
-    define_process_corner -ext_model_index 0 $corner
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $view_spef
-    read_spef $view_spef
-  } else {
-    utl::warn FLW 986 "$database has no detailed routing, so its parasitics are estimated from placement"
-    estimate_parasitics -placement -spef_file $view_spef
-  }
+  read_sdc $model_sdc
 
   write_timing_model -library_name pse_$corner -cell_name pse $out_dir/pse_$corner.lib
-  file rename -force $view_sdc $out_dir/pse.sdc
+
+} elseif {$kind eq "constraints"} {
+  set mode $::env(VIEWS_MODE)
+  define_corners {*}$::env(VIEWS_CORNERS)
+  suppress_message STA 1212
+  foreach corner $::env(VIEWS_CORNERS) {
+    foreach library $::env([string toupper $corner]_LIB_FILES) {
+      read_liberty -corner $corner $library
+    }
+  }
+  read_db $database
+  read_spef $out_dir/pse_[lindex $::env(VIEWS_CORNERS) 0].spef
+
+  # The port budgets take the register nearest the mean clock arrival at every corner as their
+  # reference pin, so the written file needs neither the sign-off procedures nor a built-tree flag.
+  set ::clock_tree_built 1
+  read_sdc [file normalize [file join [file dirname [info script]] ../../constraints/pse_$mode.sdc]]
+  write_sdc -no_timestamp $out_dir/pse_$mode.sdc
 
 } else {
-  utl::error FLW 987 "VIEWS_KIND is $kind, not abstract, netlist or timing"
+  utl::error FLW 987 "VIEWS_KIND is $kind, not abstract, netlist, parasitics, timing or constraints"
 }

@@ -112,10 +112,11 @@ routing layers, the scan shift of the final netlist and the four-state
 check), and it fails if any of them fails. `scripts/hold_buffers.py` breaks
 a stage's hold buffers down by endpoint, clock relation and scan link.
 `make targets-faults` shows each target check failing on a bad copy. `make
-views` writes the hand-off views, `make congestion-picture` draws the
-global-route usage, and `make timing-eco` and `make reroute-eco` are the
-scripted repair stages on the routed database (both write the `eco` variant;
-neither has yet produced a signed-off result). The functional ECOs are
+views REVISION=base` (or `eco1`, `eco2`) writes the hand-off views of a
+revision, `make congestion-picture` draws the global-route usage, and
+`make timing-eco` and `make reroute-eco` are the scripted repair stages on
+the routed database (both write the `eco` variant; neither has yet produced
+a signed-off result). The functional ECOs are
 patches in `eco/`: `make eco1-tree` and `make eco2-tree` build the patched
 copies of the checkout, `make eco1` and `make eco2` carry them into the
 routed database, and `make signoff-eco1` and `make signoff-eco2` sign them
