@@ -173,23 +173,29 @@ $(addprefix views-sdc-,$(VIEWS_MODES)): views-sdc-%: views-parasitics
 	$(VIEWS_RUN) VIEWS_KIND=constraints VIEWS_MODE=$* RUN_LOG_NAME_STEM=constraints_$*
 
 # timing ECO on the routed database, written as 6_1_fill of the eco variant and finished there
-# by the flow's own report and GDS steps: make timing-eco ECO_SPEF_DIR=build/signoff/pse/parasitics
-# Without ECO_SPEF_DIR the script extracts with the platform's rules.
+# by the flow's own report and GDS steps: make timing-eco
+# It reads the final report's SPEF, which has sign-off's extraction rules, for both corners,
+# or sign-off's own with ECO_SPEF_DIR=build/signoff/pse/parasitics. Its detailed route sweeps
+# the whole block, about as long as the first route.
+ECO_VARIANT ?= eco
+ECO_RESULTS = build/pse/results/asap7/pse/$(ECO_VARIANT)
 ECO_INPUT_ODB ?= $(RESULTS)/6_final.odb
 ECO_INPUT_SDC ?= $(RESULTS)/6_final.sdc
+ECO_SPEF ?= $(RESULTS)/6_final.spef
 ECO_SPEF_DIR ?=
 ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN ?= 5
-ECO_RESULTS = build/pse/results/asap7/pse/eco
 
 .PHONY: timing-eco
 timing-eco:
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/timing_eco.tcl \
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/timing_eco.tcl \
 	  RUN_LOG_NAME_STEM=6_0_timing_eco \
 	  ECO_INPUT_ODB=$(abspath $(ECO_INPUT_ODB)) ECO_INPUT_SDC=$(abspath $(ECO_INPUT_SDC)) \
+	  ECO_SPEF=$(if $(ECO_SPEF_DIR),,$(abspath $(ECO_SPEF))) \
 	  ECO_SPEF_DIR=$(if $(ECO_SPEF_DIR),$(abspath $(ECO_SPEF_DIR))) \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
-	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+	cp $(dir $(ECO_INPUT_ODB))scan_chains.json $(dir $(ECO_INPUT_ODB))1_2_yosys.v $(ECO_RESULTS)/
 	ls -l $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.gds
 
 # wiring repairs on the routed database, written as 6_1_fill of the eco variant and finished

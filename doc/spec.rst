@@ -927,6 +927,35 @@ and takes the whole 3% as the specification's limit. The drop of the chip
 grid above those pins adds to it, and chip integration shares out the chip's
 budget between its grid and the blocks.
 
+Timing closure
+--------------
+
+Repair works on estimates until the layout is routed. Hold is repaired to a
+10 ps margin at both corners after the clock tree and after global routing,
+and slews are kept 20% under the library limit, because run r07's routed
+slew on one scan link was 10% over the limit that its estimate had met.
+
+Once routed, the layout is extracted in a session of its own (the same one
+that trims the ``cfg_clk`` chain), and what still misses is mended by
+threshold swaps, which keep each cell's layout and wires. A cell on a path
+that misses hold at the fast corner takes the next slower flavour, and one on
+a path that misses setup at the slow corner the next faster one. The
+capturing register may take either. An endpoint that misses hold may also
+take its clock earlier through the buffer that drives its clock pin (the
+leaf buffer of a register, the macro buffer and tap of an SRAM). Each swap is
+tried alone and kept where the endpoint gains, no pin of the cells it moves
+(every sink of a swapped clock buffer) falls below 3 ps of the other check or
+of its own if it was above, and the endpoint stops at 3 ps of slack. Clock
+gates and the chain links are left alone. On run r07's routed database this
+extraction reads the same worst setup and hold as sign-off (+6.6 ps at SS,
+-11.3 ps at FF).
+
+A timing ECO that adds cells (``make timing-eco``) is kept for misses that
+swaps cannot mend. Its detailed route sweeps the whole block: on run r07,
+with 164 hold buffers added, its first pass took 38.7 minutes at 8 threads
+and 38.7 GB and left 151 violations, and the second pass ran at the same pace,
+so it costs about as much as the first route.
+
 ECO provisions
 --------------
 

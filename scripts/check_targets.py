@@ -26,7 +26,8 @@ SIGNOFF_PORT_OFFSET_PS = 30.0
 CORNERS = ("slow", "fast")
 RESERVED_LAYER = "M7"
 ROUTING_LAYERS = ("M2", "M7")
-CHECKS = ("outline", "slvt", "port_clock", "prefix_to_mask", "overflow", "m7_tracks", "pins", "routing_layers")
+CHECKS = ("outline", "slvt", "port_clock", "prefix_to_mask", "eco_room", "overflow", "m7_tracks", "pins",
+          "routing_layers")
 TIMED_CHECKS = ("port_clock", "prefix_to_mask")
 
 # ECO 1 adds a compare and a select between the C2 and M0 registers of each channel
@@ -36,6 +37,17 @@ CHANNELS = (0, 1)
 PREFIX_LAUNCH = r"u_prefix_compare\.c2_|u_prefix_loop\.(prefix_q|match_q)"
 PREFIX_CAPTURE = r"u_prefix_loop\.m0_(strip|strip_high|prefix)\["
 
+# ECO 2 flops join existing leaves, whose binding limit is the tree's cluster size
+CLUSTER_SIZE = 20
+ECO_PLACES = (
+    ("channel 0 prefix compare", r"^u_channel0\.u_front\.u_prefix_compare\.", "core_clk"),
+    ("channel 1 prefix compare", r"^u_channel1\.u_front\.u_prefix_compare\.", "core_clk"),
+    ("channel 0 counters", r"^u_channel0\.u_counters\.", "core_clk"),
+    ("channel 1 counters", r"^u_channel1\.u_counters\.", "core_clk"),
+    ("register file, core_clk", r"^u_csr\.", "core_clk"),
+    ("register file, cfg_clk", r"^u_csr\.", "cfg_clk"),
+)
+
 # scan_en is held at 0 by case analysis in the functional mode, so the scan enable pins that it
 # reaches are on no functional port path
 CONSTANT_PORTS = ("scan_en",)
@@ -44,16 +56,20 @@ RISING_FLOPS = re.compile(r"^(DFFH|SDFH)")
 results = []
 
 
-def report(name, misses, summary):
+def report(name, misses, summary, lines=()):
     results.append((name, misses))
     if misses:
         print(f"FAIL {name}: {summary}{'; ' if summary else ''}{len(misses)} miss{'es' if len(misses) > 1 else ''}")
+        for line in lines:
+            print(f"     {line}")
         for miss in misses[:20]:
             print(f"     {miss}")
         if len(misses) > 20:
             print(f"     ... and {len(misses) - 20} more")
     else:
         print(f"PASS {name}: {summary}")
+        for line in lines:
+            print(f"     {line}")
     sys.stdout.flush()
 
 
@@ -415,6 +431,86 @@ join $found "\\n"
                                      f"parasitics {parasitics}")
 
 
+# ECO 2 room on the clock leaves
+def clock_driver(net):
+    return next((iterm for iterm in net.getITerms() if iterm.isOutputSignal()), None)
+
+
+def clock_source(net, sources):
+    path = []
+    source = None
+    while net is not None:
+        if net.getId() in sources:
+            source = sources[net.getId()]
+            break
+        path.append(net.getId())
+        port = next((bterm for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"), None)
+        if port is not None:
+            source = plain(port.getName())
+            break
+        driver = clock_driver(net)
+        if driver is None:
+            break
+        inputs = [iterm for iterm in driver.getInst().getITerms() if iterm.isInputSignal()
+                  and iterm.getNet() is not None and iterm.getSigType() not in ("POWER", "GROUND")]
+        if driver.getInst().getMaster().getName().startswith("ICG"):
+            inputs = [iterm for iterm in inputs if iterm.getMTerm().getName() == "CLK"]
+        net = inputs[0].getNet() if len(inputs) == 1 else None
+    for net_id in path:
+        sources[net_id] = source
+    return source
+
+
+def centre(inst):
+    box = inst.getBBox()
+    return (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
+
+
+# The anchor is the mean centre of a unit's registers on any clock, since the register file has no
+# core_clk register of its own. The nearest leaf is the leaf of the place's clock whose driver is
+# closest to the anchor in x plus y. Leaves behind a clock gate are left out, because the ECO 2
+# flops are clocked in every cycle.
+def check_eco_room(block):
+    sources = {}
+    leaves = {}
+    for net in block.getNets():
+        driver = clock_driver(net)
+        if driver is None or not driver.getInst().getMaster().getName().startswith("BUF"):
+            continue
+        registers = [iterm for iterm in net.getITerms()
+                     if iterm.getMTerm().getName() == "CLK" and is_register(iterm.getInst().getMaster())]
+        if registers:
+            leaves.setdefault(clock_source(net, sources), []).append((driver.getInst(), len(registers)))
+
+    misses = []
+    lines = []
+    for place, pattern, clock in ECO_PLACES:
+        unit = re.compile(pattern)
+        anchors = [centre(inst) for inst in block.getInsts()
+                   if is_register(inst.getMaster()) and unit.search(plain(inst.getName()))]
+        if not anchors:
+            misses.append(f"{place}: no register matches {pattern}")
+            continue
+        if not leaves.get(clock):
+            misses.append(f"{place}: {clock} has no leaf driven by a clock buffer")
+            continue
+        x = sum(point[0] for point in anchors) / len(anchors)
+        y = sum(point[1] for point in anchors) / len(anchors)
+        distances = [(abs(centre(driver)[0] - x) + abs(centre(driver)[1] - y), driver, count)
+                     for driver, count in leaves[clock]]
+        distance, driver, count = min(distances, key=lambda leaf: leaf[0])
+        room = CLUSTER_SIZE - count
+        lines.append(f"{place} ({len(anchors)} registers): {plain(driver.getName())} at {um(distance):.1f} um, "
+                     f"{count} registers, room {room}")
+        if room < 1:
+            misses.append(f"{place}: {plain(driver.getName())} holds {count} registers, no room under "
+                          f"the cluster size of {CLUSTER_SIZE}")
+    counted = " and ".join(f"{len(found)} on {clock or 'no clock port'}"
+                           for clock, found in sorted(leaves.items(), key=lambda item: str(item[0])))
+    report("eco_room", misses, f"nearest ungated leaf to each of {len(ECO_PLACES)} places, cluster size "
+                               f"{CLUSTER_SIZE} registers, ungated leaves {counted}", lines)
+
+
 # global route overflow
 def check_overflow(log_path, route_input):
     misses = []
@@ -636,6 +732,8 @@ if timed:
             checks[name](design, block, parasitics)
         except (RuntimeError, ValueError) as error:
             report(name, [str(error)], "")
+if "eco_room" in selected:
+    check_eco_room(block)
 if "overflow" in selected:
     check_overflow(arguments.grt_log, os.path.join(arguments.results, "4_cts.odb"))
 if "pins" in selected or "routing_layers" in selected:

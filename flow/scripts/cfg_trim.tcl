@@ -125,13 +125,201 @@ foreach link $links master $before {
   puts $report "[$link getName] $master -> [[$link getMaster] getName]"
 }
 close $report
-set swaps [open $::env(RESULTS_DIR)/5_2_route_trim.swaps w]
-foreach link $links {
-  puts $swaps "[$link getName] [[$link getMaster] getName]"
-}
-close $swaps
 utl::info FLW 981 [format "cfg_clk chain trimmed on extracted parasitics, offset from core_clk %s" \
   [join [lmap corner $corners a $start b $offsets {format "%.1f to %.1f ps %s" $a $b $corner}] ", "]]
 if {[worst_of $offsets] > 10.0} {
   utl::warn FLW 982 [format "cfg_clk register mean stays %.1f ps from core_clk's" [worst_of $offsets]]
 }
+
+# threshold swaps on the paths that still miss
+# Repair on estimates leaves a few picoseconds of hold at the fast corner and of setup at the
+# slow corner to the extracted layout. A cell on such a path takes the next slower flavour for
+# hold or the next faster for setup, tried one at a time and kept where the endpoint gains and
+# every pin of the cell keeps the other check's goal. Clock cells and chain links stay.
+set goal 3.0
+set changed [dict create]
+foreach link $links {
+  dict set changed [$link getName] [[$link getMaster] getName]
+}
+
+proc flavour_step {master direction} {
+  set order {R L SL}
+  if {![regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> vt]} {
+    return ""
+  }
+  set index [expr {[lsearch $order $vt] + $direction}]
+  if {$index < 0 || $index > 2} {
+    return ""
+  }
+  foreach other [flavours $master] {
+    if {[string match *_[lindex $order $index] [$other getName]]} {
+      return $other
+    }
+  }
+  return ""
+}
+
+proc cell_slack {insts side {skip ""}} {
+  set worst 1e9
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+      if {$pin eq "NULL" || [get_full_name $pin] eq $skip} {
+        continue
+      }
+      set slack [get_property $pin [expr {$side eq "max" ? "slack_max" : "slack_min"}]]
+      if {[string is double -strict $slack] && $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+proc swappable {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match ICG* [$master getName]] || [string match cfg_clk_delay_* [$inst getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc endpoint_slack {pin side} {
+  get_property [get_pins $pin] [expr {$side eq "max" ? "slack_max" : "slack_min"}]
+}
+
+proc mend {side corner direction} {
+  set other [expr {$side eq "max" ? "min" : "max"}]
+  set mended 0
+  set left 0
+  set ends {}
+  foreach path [find_timing_paths -path_delay $side -corner $corner -group_path_count 2000 \
+                  -endpoint_path_count 1 -slack_max $::goal] {
+    if {![[$path pin] is_top_level_port]} {
+      lappend ends [list [get_full_name [$path pin]] [lmap point [get_property $path points] {
+        get_full_name [get_property $point pin]
+      }]]
+    }
+  }
+  foreach end $ends {
+    lassign $end endpoint points
+    set candidates {}
+    foreach point $points {
+      set inst [[ord::get_db_block] findInst [file dirname $point]]
+      if {$inst ne "NULL" && [swappable $inst]} {
+        lappend candidates [list $inst $direction $inst]
+      }
+    }
+    # The capturing register may gain from either flavour. An endpoint that misses hold can also
+    # take its clock earlier, for setup later, through the buffers that feed its clock pin (the
+    # macro buffer and tap of an SRAM, the leaf buffer of a register), as long as every register
+    # or macro on that clock keeps the goal of the other check and loses none of this one.
+    set target [[ord::get_db_block] findInst [file dirname $endpoint]]
+    if {$target ne "NULL" && [swappable $target]} {
+      lappend candidates [list $target [expr {-$direction}] $target]
+    }
+    if {$target ne "NULL"} {
+      foreach iterm [$target getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "CLOCK" && [[$iterm getMTerm] getName] ni {clk wclk rclk CLK}} {
+          continue
+        }
+        if {[$iterm getNet] eq "NULL" || ![$iterm isInputSignal]} {
+          continue
+        }
+        set buffer [net_driver [$iterm getNet]]
+        if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]] || [string match cfg_clk_delay_* [$buffer getName]]} {
+          continue
+        }
+        set sinks [lmap sink [[$iterm getNet] getITerms] {
+          if {![$sink isInputSignal]} continue
+          $sink getInst
+        }]
+        lappend candidates [list $buffer [expr {-$direction}] $sinks]
+        if {[[$target getMaster] isBlock]} {
+          set tap [net_driver [[$buffer findITerm A] getNet]]
+          if {$tap ne "" && [string match BUF* [[$tap getMaster] getName]]} {
+            lappend candidates [list $tap [expr {-$direction}] $sinks]
+          }
+        }
+      }
+    }
+    set candidates [lsort -unique $candidates]
+    while {[set slack [endpoint_slack $endpoint $side]] < $::goal} {
+      set best ""
+      set best_slack $slack
+      foreach candidate $candidates {
+        lassign $candidate inst step guarded
+        set master [$inst getMaster]
+        set next [flavour_step $master $step]
+        if {$next eq ""} {
+          continue
+        }
+        set guard [expr {min($::goal, [cell_slack $guarded $other])}]
+        set same_guard [expr {min($::goal, [cell_slack $guarded $side $endpoint])}]
+        $inst swapMaster $next
+        set trial [endpoint_slack $endpoint $side]
+        set kept [cell_slack $guarded $other]
+        set same_kept [cell_slack $guarded $side $endpoint]
+        $inst swapMaster $master
+        if {$trial > $best_slack + 0.2 && $kept >= $guard && $same_kept >= $same_guard} {
+          set best [list $inst $next]
+          set best_slack $trial
+        }
+      }
+      if {$best eq ""} {
+        incr left
+        lappend ::left_ends [format "%s %s %.1f ps" $side $endpoint $slack]
+        break
+      }
+      lassign $best inst next
+      $inst swapMaster $next
+      dict set ::changed [$inst getName] [$next getName]
+      incr mended
+    }
+  }
+  return [list $mended $left [llength $ends]]
+}
+
+proc figures {} {
+  format "setup %.1f ps at the slow corner, hold %.1f ps at the fast corner" \
+    [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]
+}
+set ::left_ends {}
+set before_swaps [figures]
+lassign [mend min fast -1] hold_swaps hold_left hold_ends
+lassign [mend max slow 1] setup_swaps setup_left setup_ends
+utl::info FLW 988 "threshold swaps: $hold_swaps for hold on $hold_ends endpoints ($hold_left left), $setup_swaps for setup on $setup_ends endpoints ($setup_left left); $before_swaps before, [figures] after"
+
+set report [open $::env(REPORTS_DIR)/5_2_route_swaps.txt w]
+puts $report "before: $before_swaps"
+puts $report "after: [figures]"
+foreach line $::left_ends {
+  puts $report "left $line"
+}
+dict for {name master} $changed {
+  puts $report "swap $name $master"
+}
+close $report
+
+set swaps [open $::env(RESULTS_DIR)/5_2_route_trim.swaps w]
+dict for {name master} $changed {
+  puts $swaps "$name $master"
+}
+close $swaps

@@ -33,13 +33,23 @@ foreach net [$block getNets] {
 }
 
 # parasitics
-# Sign-off writes one SPEF a corner and turns the divider into | where flat names hold a
-# slash, so the reader takes the divider from each file. Nets that the repair changes are
-# estimated from placement, because the routes that global_route rebuilds from the guides
-# of a database read from disk do not always reach every pin (RSZ-0074 in repair_design).
-if {$spef_dir ne ""} {
-  foreach {corner name} {slow SS fast FF} {
-    set spef [file join $spef_dir $name.spef]
+# The flow's final report extracts with the same rules as sign-off, one process corner for
+# both, and writes one SPEF (ECO_SPEF). Sign-off writes one a corner and turns the divider into |
+# where flat names hold a slash, so the reader takes the divider from each file. Nets that the
+# repair changes are estimated from placement, because the routes that global_route rebuilds
+# from the guides of a database read from disk do not always reach every pin (RSZ-0074 in
+# repair_design). Extraction in this session would drop the router's patch wires from the
+# database that the ECO writes, so a routed database needs its parasitics from outside.
+set spef_file [setting ECO_SPEF ""]
+if {$spef_file ne ""} {
+  set spefs [list slow $spef_file fast $spef_file]
+} elseif {$spef_dir ne ""} {
+  set spefs [list slow [file join $spef_dir SS.spef] fast [file join $spef_dir FF.spef]]
+} else {
+  set spefs {}
+}
+if {[llength $spefs]} {
+  foreach {corner spef} $spefs {
     if {[file mtime $spef] < [file mtime $input_odb]} {
       utl::error FLW 979 "$spef is older than $input_odb"
     }
@@ -49,15 +59,7 @@ if {$spef_dir ne ""} {
   }
   est::set_parasitics_src placement
 } elseif {$routed > 0} {
-  utl::warn FLW 970 "no sign-off parasitics given, extracting with $::env(RCX_RULES)"
-  define_process_corner -ext_model_index 0 X
-  log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/6_0_eco_input.spef
-  write_spef $spef
-  foreach corner {slow fast} {
-    log_cmd read_spef -corner $corner $spef
-  }
-  est::set_parasitics_src placement
+  utl::error FLW 970 "$input_odb is routed and no parasitics were given (ECO_SPEF or ECO_SPEF_DIR)"
 } else {
   utl::warn FLW 971 "$input_odb has no detailed routing, estimating parasitics from global routes"
   log_cmd estimate_parasitics -global_routing
@@ -245,7 +247,9 @@ utl::info FLW 976 [format "%d cells added, %d resized (%d threshold swaps), %d r
 # Routing can stop with DRT-1231 on a pin next to a new cell although that pin's net was never
 # touched. The nets of every instance that the log names are then unrouted too, and the router
 # runs again.
-if {![env_var_equals SKIP_DETAILED_ROUTE 1]} {
+if {[dict size $touched] == 0} {
+  utl::info FLW 978 "no net changed, so no detailed routing"
+} elseif {![env_var_equals SKIP_DETAILED_ROUTE 1]} {
   set route_args {}
   append_env_var route_args dbProcessNode -db_process_node 1
   append_env_var route_args OR_SEED -or_seed 1
@@ -256,6 +260,7 @@ if {![env_var_equals SKIP_DETAILED_ROUTE 1]} {
   append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
   append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
   lappend route_args -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
+  set_thread_count $::env(PSE_ROUTE_THREADS)
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route {*}$route_args} message]

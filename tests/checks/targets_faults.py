@@ -241,6 +241,44 @@ def delay_prefix_path(arguments, folder):
     return ["--odb", path], f"24 BUFx2 in front of the D pin of {name}", None, name
 
 
+def fill_leaf(arguments, folder):
+    code, verdicts, output = run_check(arguments, [], "eco_room")
+    places = []
+    for line in lines_of(output, "eco_room"):
+        match = re.match(r"^\s+(.+?) \(\d+ registers\): (\S+) at [\d.]+ um, (\d+) registers, room (-?\d+)$", line)
+        if match:
+            places.append((int(match.group(4)), match.group(1), match.group(2), int(match.group(3))))
+    if not places:
+        raise RuntimeError(f"eco_room names no leaf on the clean input (exit {code})")
+    room, place, driver_name, count = min(places)
+
+    # the leaf nearest the place with the least room is filled up to the cluster size
+    db, block = open_copy(stage_odb(arguments))
+    driver = block.findInst(driver_name)
+    if driver is None:
+        raise RuntimeError(f"{driver_name} is not in the database")
+    leaf = next(iterm.getNet() for iterm in driver.getITerms() if iterm.isOutputSignal())
+    register = next(iterm.getInst() for iterm in leaf.getITerms() if iterm.getMTerm().getName() == "CLK"
+                    and iterm.getInst().getMaster().isSequential()
+                    and not iterm.getInst().getMaster().getName().startswith("ICG"))
+    x, y = driver.getLocation()
+    for index in range(max(room, 0)):
+        inst = odb.dbInst_create(block, register.getMaster(), f"eco_room_register_{index}")
+        inst.setLocation(x, y)
+        inst.setPlacementStatus("PLACED")
+        inst.findITerm("CLK").connect(leaf)
+        for iterm in inst.getITerms():
+            if iterm.getSigType() in ("POWER", "GROUND"):
+                supply = block.findNet("VDD" if iterm.getSigType() == "POWER" else "VSS")
+                if supply is not None:
+                    iterm.connect(supply)
+    path = os.path.join(folder, "full_leaf.odb")
+    odb.write_db(db, path)
+    odb.dbDatabase.destroy(db)
+    what = f"{room} registers added to {driver_name} ({place}), {count + room} in all"
+    return ["--odb", path], what, None, None
+
+
 def log_copy(folder, name, text):
     path = os.path.join(folder, name)
     with open(path, "w") as copy:
@@ -330,6 +368,7 @@ FAULTS = [
     ("slvt_swaps", "slvt", swap_slvt),
     ("delayed_port_clock", "port_clock", delay_port_register),
     ("delayed_prefix_path", "prefix_to_mask", delay_prefix_path),
+    ("full_leaf", "eco_room", fill_leaf),
     ("overflow_line", "overflow", overflow_line),
     ("missing_table", "overflow", drop_table),
     ("stale_log", "overflow", stale_log),
@@ -362,7 +401,12 @@ for path in (stage_odb(arguments), arguments.floorplan, arguments.config, argume
         sys.stdout.flush()
         os._exit(2)
 
-code, clean, output = run_check(arguments, [])
+# the clean input is checked only for the checks that the chosen faults damage
+checked = []
+for name, check, damage in FAULTS:
+    if name in chosen and check not in checked:
+        checked.append(check)
+code, clean, output = run_check(arguments, [], ",".join(checked))
 print(f"clean inputs: exit {code}, {', '.join(f'{name} {verdict}' for name, verdict in clean.items())}")
 sys.stdout.flush()
 
