@@ -228,8 +228,8 @@ proc mend {side corner direction} {
       }
     }
     # The capturing register may gain from either flavour. An endpoint that misses hold can also
-    # take its clock earlier, for setup later, through the buffers that feed its clock pin (the
-    # macro buffer and tap of an SRAM, the leaf buffer of a register), as long as every register
+    # take its clock earlier, for setup later, through the cells that feed its clock pin (the
+    # macro buffer and tap of an SRAM, the leaf buffer or clock gate of a register), as long as every register
     # or macro on that clock keeps the goal of the other check and loses none of this one.
     set target [[ord::get_db_block] findInst [file dirname $endpoint]]
     if {$target ne "NULL" && [swappable $target]} {
@@ -244,7 +244,8 @@ proc mend {side corner direction} {
           continue
         }
         set buffer [net_driver [$iterm getNet]]
-        if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]] || [string match cfg_clk_delay_* [$buffer getName]]} {
+        if {$buffer eq "" || ![regexp {^(BUF|ICG)} [[$buffer getMaster] getName]]
+            || [string match cfg_clk_delay_* [$buffer getName]]} {
           continue
         }
         set sinks [lmap sink [[$iterm getNet] getITerms] {
