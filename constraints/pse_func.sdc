@@ -65,10 +65,17 @@ set_input_delay {*}$core_arrival -max 420 [get_ports core_rst_n]
 set_input_delay {*}$core_arrival -min 0 [get_ports core_rst_n]
 
 # scan
-set_input_delay {*}$core_arrival -max 420 [get_ports {scan_en scan_in*}]
-set_input_delay {*}$core_arrival -min 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$core_arrival -max 470 [get_ports scan_out*]
-set_output_delay {*}$core_arrival -min 0 [get_ports scan_out*]
+# Chain 15 holds the cfg_clk registers, so its two ports are timed against cfg_clk.
+set core_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay {*}$core_arrival -max 420 $core_scan_inputs
+set_input_delay {*}$core_arrival -min 0 $core_scan_inputs
+set_output_delay {*}$core_arrival -max 470 $core_scan_outputs
+set_output_delay {*}$core_arrival -min 0 $core_scan_outputs
+set_input_delay {*}$cfg_arrival -max 420 [get_ports {scan_in[15]}]
+set_input_delay {*}$cfg_arrival -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$cfg_arrival -max 470 [get_ports {scan_out[15]}]
+set_output_delay {*}$cfg_arrival -min 0 [get_ports {scan_out[15]}]
 
 # register port
 set register_inputs [get_ports {s_axil_awvalid s_axil_awaddr* s_axil_wvalid s_axil_wdata* s_axil_wstrb* s_axil_bready s_axil_arvalid s_axil_araddr* s_axil_rready}]

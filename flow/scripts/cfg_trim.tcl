@@ -137,6 +137,10 @@ if {[worst_of $offsets] > 10.0} {
 # hold or the next faster for setup, tried one at a time and kept where the endpoint gains and
 # every pin of the cell keeps the other check's goal. Clock cells and chain links stay.
 set goal 3.0
+# A port's budget counts from the register nearest its clock's mean, which this session, with
+# both corners loaded, picks for both at once and sign-off for each corner alone. On run r08 the
+# two picks moved port hold by up to 12 ps, so port paths are mended to 15 ps.
+set port_goal 15.0
 set changed [dict create]
 foreach link $links {
   dict set changed [$link getName] [[$link getMaster] getName]
@@ -211,15 +215,20 @@ proc mend {side corner direction} {
   set left 0
   set ends {}
   foreach path [find_timing_paths -path_delay $side -corner $corner -group_path_count 2000 \
-                  -endpoint_path_count 1 -slack_max $::goal] {
-    if {![[$path pin] is_top_level_port]} {
-      lappend ends [list [get_full_name [$path pin]] [lmap point [get_property $path points] {
-        get_full_name [get_property $point pin]
-      }]]
+                  -endpoint_path_count 1 -slack_max $::port_goal] {
+    if {[[$path pin] is_top_level_port]} {
+      continue
     }
+    set goal [expr {[[get_property $path startpoint] is_top_level_port] ? $::port_goal : $::goal}]
+    if {[get_property $path slack] >= $goal} {
+      continue
+    }
+    lappend ends [list [get_full_name [$path pin]] $goal [lmap point [get_property $path points] {
+      get_full_name [get_property $point pin]
+    }]]
   }
   foreach end $ends {
-    lassign $end endpoint points
+    lassign $end endpoint goal points
     set candidates {}
     foreach point $points {
       set inst [[ord::get_db_block] findInst [file dirname $point]]
@@ -262,7 +271,7 @@ proc mend {side corner direction} {
       }
     }
     set candidates [lsort -unique $candidates]
-    while {[set slack [endpoint_slack $endpoint $side]] < $::goal} {
+    while {[set slack [endpoint_slack $endpoint $side]] < $goal} {
       set best ""
       set best_slack $slack
       foreach candidate $candidates {
