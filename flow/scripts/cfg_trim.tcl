@@ -1,12 +1,16 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route_untrimmed.odb 5_1_grt.sdc
-set_propagated_clock [all_clocks]
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+log_cmd read_db $::env(RESULTS_DIR)/5_2_route_untrimmed.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
-# The stage's own constraints are written by the flow and lack the register means, so the
-# project's are read again, as after the tree.
+# Only the project's constraints are read, with the tree built. The stage's written SDC holds
+# resolved port delays with reference pins, and OpenSTA crashes once the project's file moves
+# such a delay to another clock.
 set ::clock_tree_built 1
 read_sdc $::env(PSE_SDC)
+set_propagated_clock [all_clocks]
 
 # register means on extracted parasitics
 define_process_corner -ext_model_index 0 X
