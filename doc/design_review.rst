@@ -227,8 +227,10 @@ that covers it.
        pins load its buffer with 50 fF, which had given 161 ps of slew.
      - clock-tree stage on run r07's placement: 3 of 24 pins in the window
        (1 before); run r07's sign-off: 35 SRAM input pins miss hold at FF,
-       worst -11.3 ps
-     - open, listed in signoff/pending
+       worst -11.3 ps. Run r08: 6 of 24 pins in the window after the tree,
+       one SRAM's clock buffer taken to SLVT by the swaps on the extracted
+       layout, and no SRAM input misses hold in its sign-off
+     - open, 18 of 24 pins outside the window
    * - R14
      - In run r06 some scan hops crossed most of the die's height.
      - low
@@ -238,8 +240,11 @@ that covers it.
        line so that no chain runs from one channel to the other, and ordered
        in 2.16 um bands, before the stitch along the tree (R12) takes over.
      - run r06's global placement: 33,394 um and a longest hop of 76.5 um;
-       run r07's: 47,225 to 33,759 um
-     - open until the next rebuild carries it through sign-off
+       run r07's: 47,225 to 33,759 um. After the stitch along the tree each
+       chain ends on the flop nearest its scan output (clock-tree stage on
+       run r07's placement: worst ``scan_out`` setup +210.6 ps, against
+       +0.9 ps), and run r08 carries both through sign-off
+     - covered (run r08)
    * - R15
      - The plan put the block at about 50,000 cells as placed (49,500 at
        synthesis). The frozen RTL synthesizes to 88,522 standard cells and

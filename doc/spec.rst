@@ -984,8 +984,12 @@ none are needed and they would change the frozen base. The decap removed is
 reported, because it moves the drop that sign-off measures.
 
 The clock leaves nearest the ECO 2 flops were measured in the same layout.
-A leaf's capacitance and slew leave room for hundreds more clock pins, so the
-binding limit is the tree's cluster size of 20 registers.
+A leaf's capacitance and slew leave room for hundreds more clock pins, and
+the table gives the room under the tree's cluster size of 20 registers. The
+target check ``eco_room`` reads the same figure on the final database. The
+cluster size is the tree builder's aim, not a limit that it keeps: in run
+r08 the nearest ungated leaves to channel 1's counters and to the register
+file hold 21 and 22 registers, so ``eco_room`` fails there.
 
 .. list-table::
    :header-rows: 1

@@ -88,3 +88,13 @@ record says otherwise. Cells are ``placed_cells`` (no fill, decap or tap).
      - 15,098 um2
      - 104,269
      - r07_closure.rst
+   * - 8
+     - GDS and the whole sign-off (slack fails on hold alone)
+     - +5.2 ps (sign-off, SS)
+     - 0
+     - -9.0 ps (sign-off, FF, 3 endpoints), -6.3 ps (TT)
+     - 0
+     - 0 after detailed route; sign-off's routing, drc and lvs pass
+     - 14,483 um2
+     - 95,632
+     - r08_closure.rst

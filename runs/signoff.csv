@@ -3,16 +3,16 @@ pse,bench_cycles,1627
 pse,bench_long_beats_per_kcycle,997
 pse,bench_packer_width,2
 pse,bench_short_values_per_kcycle,1990
-pse,cell_area_um2,15098
+pse,cell_area_um2,14482.5
 pse,core_area_um2,81669.8
 pse,die_area_um2,82920.5
 pse,excepted_endpoints,0
 pse,exceptions,2
-pse,hold_slack_ns,-0.011346
+pse,hold_slack_ns,-0.008998
 pse,period_ns,0.9375
-pse,power_mw,204.637
-pse,setup_slack_ns,0.006647
+pse,power_mw,204.803
+pse,setup_slack_ns,0.005203
 pse,short_value_rate,995
 pse,synth_cells,88522
-pse,timed_endpoints,88302
-pse,wire_length_um,724277
+pse,timed_endpoints,88310
+pse,wire_length_um,719198

@@ -9,7 +9,7 @@ and suffix lengths, and returns the encoded page on a 256-bit AXI4-Stream with
 a 64-bit size descriptor. A 32-bit AXI4-Lite port on `cfg_clk` (533 MHz) holds
 the limits, enables and counters. Each channel has ten SRAM macros, 20 in all.
 
-<img src="runs/r07_final.png" width="300" alt="final layout of run r07: macros outlined in blue with their pin edges in red, flops green, logic grey, buffers yellow, scan chains white, pins magenta">
+<img src="runs/r08_final.png" width="300" alt="final layout of run r08: macros outlined in blue with their pin edges in red, flops green, logic grey, buffers yellow, scan chains white, pins magenta">
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), integration notes in
@@ -21,59 +21,63 @@ are in [doc/interface.rst](doc/interface.rst), integration notes in
 The block is **not signed off**. The RTL is **frozen** (unchanged since
 commit 59a28d9, see the specification's RTL freeze section), and its scan
 netlist fixes the outline at 252.56 x 328.32 um (13,368.6 um2 of cells and
-24,201.7 um2 of macros at 46%). Run r07 rebuilt the block from the floorplan
-with the closure fixes of run r06's misses (records in
-[runs/r07_closure.rst](runs/r07_closure.rst)). In its sign-off the static
-drop passes at 1.41% on VDD and 1.10% on VSS (3.82% and 3.10% in r06), the
-hold misses between `core_clk` and `cfg_clk` are gone (the two register
-means lie within 7.6 ps once extracted, against 56.6 ps), and the detailed
-route ended with no violation. These still fail:
+24,201.7 um2 of macros at 46%). Run r08 rebuilt the block from synthesis in a
+clean clone, with the scan stitch along the clock tree, SLVT clock gates,
+chains that end beside their scan outputs, a 20% slew margin and threshold
+swaps on the extracted layout (records in
+[runs/r08_closure.rst](runs/r08_closure.rst)). Its sign-off passes every
+check but slack: routing, drc and lvs, the electrical limits, the static drop
+(1.41% on VDD, 1.16% on VSS), equivalence, the bench, coverage and mutants.
+Slack fails on hold alone:
 
-* slack: hold at FF on 59 endpoints, worst -11.3 ps (35 SRAM input pins, 19
-  data pins, 5 scan inputs), and -2.4 ps on one scan input at TT;
-* electrical: 3 pins over the 320 ps slew limit at SS on a scan input net;
-* routing, lvs and drc: the router's patch wires are missing (33,245 M2
-  minimum-area markers, 30 shapes of the database missing from the GDS),
-  because the chain trim extracted the layout in the routing stage's own
-  session before the database was written. The trim now measures a copy in
-  a session of its own; the run's end was redone that way and its sign-off
-  has not finished.
+* at FF on 3 endpoints, worst -9.0 ps (`scan_in[15]` to the first flop of
+  the `cfg_clk` chain, and two `s1_axis_tuser` inputs by -1.8 and -0.5 ps);
+* at TT on `scan_in[15]`, -6.3 ps.
 
-They are listed with their figures in `signoff/pending`. The base database
-is not frozen yet. The flow at the head of main adds, after r07, a second
-scan stitch along the clock tree (5,887 hold buffers at the tree against
-13,051 on r07's placement), the R14 chain order and the SRAM clock aim, so
-the next rebuild differs from r07. The two ECOs are written as patches with
-their bench cases, and their flow stage has run on r06's routed database up
-to the incremental global route; neither ECO is routed or signed off.
+Setup is met by +5.2 ps at SS. The cause of the first miss is a constraint:
+both mode files timed chain 15's scan ports against `core_clk` while the
+chain holds the `cfg_clk` registers. Commit dc6cfc1 times them against
+`cfg_clk` and mends port paths to 15 ps on the extracted layout. The end of
+r08's routing stage was redone with that commit on r08's routed database
+(run r08b); its sign-off is recorded in the run records when it ends. A
+clean rebuild of the head of main has not run yet, so the base database is
+not frozen. The misses are listed in `signoff/pending`.
+
+The project's own checks on r08 pass except `eco_room` (see the targets
+below). The two ECOs are written as patches with their bench cases, and
+their flow stage has run on r06's and r07's routed databases up to the
+incremental global route; neither ECO is routed or signed off. A routing ECO
+sweeps the whole block in its detailed route (38.7 minutes for the first
+pass on r07), so each ECO costs about one detailed route.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, 0.9375 ns, OCV and uncertainty | no violation | +6.6 ps (sign-off) | r07 |
-| hold at SS, TT and FF | no violation | met at SS; -2.4 ps at TT (1 scan input) and -11.3 ps at FF (59 endpoints, 35 of them SRAM inputs) (miss, in signoff/pending) | r07 |
-| setup WNS after placement (slow corner, OCV, uncertainty) | -47 ps or better | -7.9 ps (TNS -7.9 ps) | r02 |
+| setup at SS, 0.9375 ns, OCV and uncertainty | no violation | +5.2 ps (sign-off) | r08 |
+| hold at SS, TT and FF | no violation | met at SS; -6.3 ps at TT (1 scan input) and -9.0 ps at FF (3 endpoints) (miss, in signoff/pending) | r08 |
+| setup WNS after placement (slow corner, OCV, uncertainty) | -47 ps or better | -46.8 ps (TNS -73.0 ps) | r08 |
 | long-value rate | 990 beats per 1,000 cycles | 997 | bench `workload` |
 | short-value rate per unit of packer width | 990 values per 1,000 cycles | 995 (1,990 at width 2) | bench `workload` |
-| cells (`placed_cells`) | first estimate about 50,000 placed; corrected plan 88,500 at synthesis and 97,000 to 106,000 placed | 88,522 at synthesis, 104,466 placed after routing (miss against the first estimate, in signoff/pending) | r06 |
-| utilization | 46% of the scan netlist | 46.00% frozen, 48.52% routed | r07 |
+| cells (`placed_cells`) | first estimate about 50,000 placed; corrected plan 88,500 at synthesis and 97,000 to 106,000 placed | 88,522 at synthesis, 95,632 placed after routing (miss against the first estimate and under the corrected plan, in signoff/pending) | r08 |
+| utilization | 46% of the scan netlist | 46.00% frozen, 47.77% routed | r08 |
 | aspect ratio | 1.3 | 1.300 (252.56 x 328.32 um) | r06 |
-| SLVT share | 32% or less | 4.50% | r07 |
-| port registers from their clock's mean | within 5% of the period | worst +22.6 ps, none beyond 30 ps (extracted); sign-off clocks check passes | r07 |
-| `cfg_clk` register mean against `core_clk`'s | within 10 ps at SS and FF | +6.4 ps at SS, -7.6 ps at FF (extracted, after the trim; r06 +56.6 and +16.8) | r07 |
-| static IR drop per rail | 3% (2.7% in the base, for the ECOs) | 1.41% VDD (9.9 mV), 1.10% VSS (sign-off; r06 3.82% and 3.10%) | r07 |
-| global-route overflow | 0 | 0 (13.85% of resources used) | r07 |
-| M7 reservation | every third track free | 0 wires on the 1,315 reserved tracks | r07 |
-| DRC | kit deck, no class beyond a stock block's | detailed route ends with 0 violations; sign-off's routing, drc and lvs checks pass once the trim runs in a session of its own | r07 |
+| SLVT share | 32% or less | 6.07% | r08 |
+| port registers from their clock's mean | within 5% of the period | worst +34.6 ps, none beyond 5% (extracted); sign-off clocks check passes | r08 |
+| `cfg_clk` register mean against `core_clk`'s | within 10 ps at SS and FF | +6.3 ps at SS, -8.9 ps at FF (extracted, after the trim; r06 +56.6 and +16.8) | r08 |
+| static IR drop per rail | 3% (2.7% in the base, for the ECOs) | 1.41% VDD (9.9 mV), 1.16% VSS (sign-off; r06 3.82% and 3.10%) | r08 |
+| global-route overflow | 0 | 0 (13.73% of resources used) | r08 |
+| M7 reservation | every third track free | 0 wires on the 1,315 reserved tracks | r08 |
+| DRC | kit deck, no class beyond a stock block's | detailed route ends with 0 violations; sign-off's routing, drc and lvs checks pass | r08 |
 | scan | 16 chains shift | 16 of 16 pass on the final netlist | r07 |
+| clock-leaf room for the ECO 2 flops | a leaf near each place (specification, ECO provisions) | nearest ungated leaves hold 11 to 22 registers; channel 1's counters and the register file's `core_clk` leaf are over the cluster size of 20 (`eco_room` fails) | r08 |
 | RTL line and branch coverage | 90% | 99.93% lines, 98.99% branches | r06 sign-off |
 | mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 95% | `make function` on 666b980 |
-| `make signoff` from a clean checkout | recorded | r07, in parts: 72 min from floorplan to global route (synthesis taken from r06), 97 min of detailed route at twelve threads with a 38.7 GB peak, 82 min from fill through sign-off and the own checks; r05 and r06 took about 5.2 hours at eight threads | r07 |
+| `make signoff` from a clean checkout | recorded | r08, in parts at eight threads: 18 min from synthesis through placement, 22 min clock tree, 22 min global route, 109 min of detailed route at twelve threads (36.5 GB peak, beside analysis jobs), 5 min trim and swaps, then fill, final report, GDS and sign-off | r08 |
 
-The figures are from run r07's sign-off run and the project's checks on its
-final database (flow scripts of commit 4f6034a), except where the run column
-names another. The runs are recorded in [runs/README.rst](runs/README.rst).
+The figures are from run r08's sign-off run and the project's checks on its
+final database (commits d5e769a and cfa539e, see the run record), except
+where the run column names another. The runs are recorded in [runs/README.rst](runs/README.rst).
 
 ## Using it
 
@@ -107,8 +111,8 @@ route twelve), `make model`,
 function`. `make signoff` builds the layout to GDS, runs the whole sign-off
 and then the project's own checks on the final database
 (`scripts/check_targets.py` for outline, SLVT share, port-register arrival,
-the prefix-to-mask slack, global-route overflow, the M7 reservation, pins and
-routing layers, the scan shift of the final netlist and the four-state
+the prefix-to-mask slack, global-route overflow, the M7 reservation, pins,
+routing layers and the clock-leaf room for the ECO 2 flops, the scan shift of the final netlist and the four-state
 check), and it fails if any of them fails. `scripts/hold_buffers.py` breaks
 a stage's hold buffers down by endpoint, clock relation and scan link.
 `make targets-faults` shows each target check failing on a bad copy. `make
