@@ -162,6 +162,11 @@ alone and the routing stage's session for both corners at once, so the flow
 read these endpoints at +2.4 ps or more. Commit dc6cfc1 times chain 15's
 ports against ``cfg_clk`` and mends port paths to 15 ps in the swap session.
 
+``make signoff`` took 4 hours 0 minutes from the resizing step to the end of
+the project's checks, the 22-minute hold included, with a 37.4 GB peak in the
+detailed route. The scan shift of the final netlist passes 16 of 16 chains,
+and the four-state check passes.
+
 Project checks on the final database: ``TARGETS FAIL`` on ``eco_room``
 alone. Outline, SLVT (6.07%), port_clock (worst +34.6 ps, none beyond 5% of
 the period), prefix_to_mask (252.6 ps), overflow, the M7 reservation, pins

@@ -69,7 +69,7 @@ pass on r07), so each ECO costs about one detailed route.
 | global-route overflow | 0 | 0 (13.73% of resources used) | r08 |
 | M7 reservation | every third track free | 0 wires on the 1,315 reserved tracks | r08 |
 | DRC | kit deck, no class beyond a stock block's | detailed route ends with 0 violations; sign-off's routing, drc and lvs checks pass | r08 |
-| scan | 16 chains shift | 16 of 16 pass on the final netlist | r07 |
+| scan | 16 chains shift | 16 of 16 pass on the final netlist | r08 |
 | clock-leaf room for the ECO 2 flops | a leaf near each place (specification, ECO provisions) | nearest ungated leaves hold 11 to 22 registers; channel 1's counters and the register file's `core_clk` leaf are over the cluster size of 20 (`eco_room` fails) | r08 |
 | RTL line and branch coverage | 90% | 99.93% lines, 98.99% branches | r06 sign-off |
 | mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 95% | `make function` on 666b980 |
