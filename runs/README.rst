@@ -98,3 +98,13 @@ record says otherwise. Cells are ``placed_cells`` (no fill, decap or tap).
      - 14,483 um2
      - 95,632
      - r08_closure.rst
+   * - 8b
+     - run 8's routing-stage end again with chain 15 on ``cfg_clk``, GDS and the whole sign-off (SIGNOFF PASS)
+     - +5.2 ps (sign-off, SS)
+     - 0
+     - +1.3 ps (sign-off, FF)
+     - 0
+     - 0; sign-off's routing, drc and lvs pass
+     - 14,483 um2
+     - 95,632
+     - r08_closure.rst

@@ -182,3 +182,68 @@ it).
 .. image:: r08_final.png
    :width: 300
    :alt: final layout of run r08: macros outlined in blue with their pin edges in red, flops green, logic grey, buffers yellow, scan chains white, pins magenta
+
+Run 8b: the routing stage's end again, with chain 15 on ``cfg_clk``
+------------------------------------------------------------------
+
+Commits dc6cfc1 and eaf0ec2 time chain 15's scan ports against ``cfg_clk``,
+mend port paths to 15 ps in the swap session, and let that session read the
+project's constraints alone (with the stage's written SDC read first, OpenSTA
+crashed once the project's file moved ``scan_in[15]`` to ``cfg_clk``). A
+clone at eaf0ec2 took run 8's results up to the database written before the
+trim (``/var/cache/pse-r08b``) and ran the end of the routing stage again:
+the rename, the trim and the swaps in their own session, the antenna check
+and the database write, as the stage does after ``detailed_route``. ``make
+signoff SIGNOFF_FLAGS=--record`` then went on from the fill stage. The
+stages up to the detailed route are run 8's, whose repair read the earlier
+constraints for chain 15's two ports, so run 8b is not a rebuild of
+eaf0ec2 from a clean checkout.
+
+::
+
+   [INFO FLW-0981] cfg_clk chain trimmed on extracted parasitics, offset from core_clk 13.2 to 6.1 ps slow, -6.8 to -9.1 ps fast
+   [INFO FLW-0988] threshold swaps: 28 for hold on 31 endpoints (13 left), 0 for setup on 0 endpoints (0 left); setup 5.2 ps at the slow corner, hold -0.9 ps at the fast corner before, setup 5.2 ps at the slow corner, hold 2.4 ps at the fast corner after
+   PASS  electrical   13 of 13 items passed, 617 s
+   PASS  slack        36 of 36 items passed, 636 s
+
+The swaps took 25 cells to RVT and 3 to SLVT besides the chain links. The
+13 endpoints left are port paths between 9.8 and 13.9 ps, short of the
+15 ps asked, and three others above 2.4 ps.
+
+.. list-table:: worst slack in sign-off, run 8b
+   :header-rows: 1
+
+   * - mode
+     - setup SS
+     - hold SS
+     - hold TT
+     - hold FF
+   * - func
+     - +5.2 ps
+     - +11.5 ps
+     - +9.1 ps
+     - +1.3 ps
+   * - shift
+     - +6.82 ns
+     - +11.5 ps
+     - +9.1 ps
+     - +1.3 ps
+
+::
+
+   PASS  ir           2 of 2 items passed, 1339 s
+   PASS  drc          3 of 3 items passed, 1862 s
+   PASS  routing      6 of 6 items passed, 2157 s
+   SIGNOFF PASS pse: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The static drop is 1.41% on VDD (9.9 mV at channel 1's prefix block buffer)
+and 1.16% on VSS, as in run 8. The project's checks on run 8b's final
+database read as run 8's: ``eco_room`` fails for the same two leaves, and
+outline, SLVT (6.07%), port_clock (worst +34.6 ps), prefix_to_mask
+(252.6 ps), overflow, the M7 reservation, pins and routing layers pass.
+``runs/signoff.csv`` holds run 8b's recorded figures.
+
+Not checked in this run: the lock (the clone has no locked limits beside
+it). Open: a rebuild of the head of main from a clean checkout, which would
+repair chain 15's ports against ``cfg_clk`` from the clock tree on, must give
+the same verdict before the base is frozen for the ECOs.

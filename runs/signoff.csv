@@ -8,9 +8,9 @@ pse,core_area_um2,81669.8
 pse,die_area_um2,82920.5
 pse,excepted_endpoints,0
 pse,exceptions,2
-pse,hold_slack_ns,-0.008998
+pse,hold_slack_ns,0.00127
 pse,period_ns,0.9375
-pse,power_mw,204.803
+pse,power_mw,204.808
 pse,setup_slack_ns,0.005203
 pse,short_value_rate,995
 pse,synth_cells,88522

@@ -18,32 +18,32 @@ are in [doc/interface.rst](doc/interface.rst), integration notes in
 
 ## Status
 
-The block is **not signed off**. The RTL is **frozen** (unchanged since
-commit 59a28d9, see the specification's RTL freeze section), and its scan
-netlist fixes the outline at 252.56 x 328.32 um (13,368.6 um2 of cells and
-24,201.7 um2 of macros at 46%). Run r08 rebuilt the block from synthesis in a
-clean clone, with the scan stitch along the clock tree, SLVT clock gates,
-chains that end beside their scan outputs, a 20% slew margin and threshold
-swaps on the extracted layout (records in
-[runs/r08_closure.rst](runs/r08_closure.rst)). Its sign-off passes every
-check but slack: routing, drc and lvs, the electrical limits, the static drop
-(1.41% on VDD, 1.16% on VSS), equivalence, the bench, coverage and mutants.
-Slack fails on hold alone:
+**Run r08b's database gives SIGNOFF PASS** (27 checks passed, with lock,
+frozen, antenna, rebuilt, levels, faults and record not applicable), but it
+is not yet a sign-off from a clean checkout, so the base is **not frozen**.
+The RTL is **frozen** (unchanged since commit 59a28d9, see the
+specification's RTL freeze section), and its scan netlist fixes the outline
+at 252.56 x 328.32 um (13,368.6 um2 of cells and 24,201.7 um2 of macros at
+46%).
 
-* at FF on 3 endpoints, worst -9.0 ps (`scan_in[15]` to the first flop of
-  the `cfg_clk` chain, and two `s1_axis_tuser` inputs by -1.8 and -0.5 ps);
-* at TT on `scan_in[15]`, -6.3 ps.
+Run r08 rebuilt the block from synthesis in a clean clone, with the scan
+stitch along the clock tree, SLVT clock gates, chains that end beside their
+scan outputs, a 20% slew margin and threshold swaps on the extracted layout.
+Its sign-off failed on hold alone: -9.0 ps at FF on 3 endpoints and -6.3 ps
+at TT, on `scan_in[15]` and two `s1_axis_tuser` inputs. Both mode files had
+timed chain 15's scan ports against `core_clk` while the chain holds the
+`cfg_clk` registers. Commits dc6cfc1 and eaf0ec2 time them against
+`cfg_clk` and mend port paths to 15 ps on the extracted layout. Run r08b
+redid the end of r08's routing stage with eaf0ec2 on r08's routed database,
+then fill, final report, GDS and sign-off: setup +5.2 ps at SS, hold +11.5,
++9.1 and +1.3 ps at SS, TT and FF, static drop 1.41% on VDD and 1.16% on
+VSS, and every electrical, routing, drc and lvs check passes (records in
+[runs/r08_closure.rst](runs/r08_closure.rst)). Its stages up to the detailed
+route repaired against the earlier constraints for chain 15's two ports, so
+a clean rebuild of the head of main must still show the same result before
+the base is frozen.
 
-Setup is met by +5.2 ps at SS. The cause of the first miss is a constraint:
-both mode files timed chain 15's scan ports against `core_clk` while the
-chain holds the `cfg_clk` registers. Commit dc6cfc1 times them against
-`cfg_clk` and mends port paths to 15 ps on the extracted layout. The end of
-r08's routing stage was redone with that commit on r08's routed database
-(run r08b); its sign-off is recorded in the run records when it ends. A
-clean rebuild of the head of main has not run yet, so the base database is
-not frozen. The misses are listed in `signoff/pending`.
-
-The project's own checks on r08 pass except `eco_room` (see the targets
+The project's own checks on r08b pass except `eco_room` (see the targets
 below). The two ECOs are written as patches with their bench cases, and
 their flow stage has run on r06's and r07's routed databases up to the
 incremental global route; neither ECO is routed or signed off. A routing ECO
@@ -54,8 +54,8 @@ pass on r07), so each ECO costs about one detailed route.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, 0.9375 ns, OCV and uncertainty | no violation | +5.2 ps (sign-off) | r08 |
-| hold at SS, TT and FF | no violation | met at SS; -6.3 ps at TT (1 scan input) and -9.0 ps at FF (3 endpoints) (miss, in signoff/pending) | r08 |
+| setup at SS, 0.9375 ns, OCV and uncertainty | no violation | +5.2 ps (sign-off) | r08b |
+| hold at SS, TT and FF | no violation | +11.5, +9.1 and +1.3 ps (sign-off; r08 before the port fix: -6.3 ps at TT, -9.0 ps at FF) | r08b |
 | setup WNS after placement (slow corner, OCV, uncertainty) | -47 ps or better | -46.8 ps (TNS -73.0 ps) | r08 |
 | long-value rate | 990 beats per 1,000 cycles | 997 | bench `workload` |
 | short-value rate per unit of packer width | 990 values per 1,000 cycles | 995 (1,990 at width 2) | bench `workload` |
@@ -65,19 +65,19 @@ pass on r07), so each ECO costs about one detailed route.
 | SLVT share | 32% or less | 6.07% | r08 |
 | port registers from their clock's mean | within 5% of the period | worst +34.6 ps, none beyond 5% (extracted); sign-off clocks check passes | r08 |
 | `cfg_clk` register mean against `core_clk`'s | within 10 ps at SS and FF | +6.3 ps at SS, -8.9 ps at FF (extracted, after the trim; r06 +56.6 and +16.8) | r08 |
-| static IR drop per rail | 3% (2.7% in the base, for the ECOs) | 1.41% VDD (9.9 mV), 1.16% VSS (sign-off; r06 3.82% and 3.10%) | r08 |
+| static IR drop per rail | 3% (2.7% in the base, for the ECOs) | 1.41% VDD (9.9 mV), 1.16% VSS (sign-off; r06 3.82% and 3.10%) | r08b |
 | global-route overflow | 0 | 0 (13.73% of resources used) | r08 |
 | M7 reservation | every third track free | 0 wires on the 1,315 reserved tracks | r08 |
-| DRC | kit deck, no class beyond a stock block's | detailed route ends with 0 violations; sign-off's routing, drc and lvs checks pass | r08 |
+| DRC | kit deck, no class beyond a stock block's | detailed route ends with 0 violations; sign-off's routing, drc and lvs checks pass | r08b |
 | scan | 16 chains shift | 16 of 16 pass on the final netlist | r08 |
 | clock-leaf room for the ECO 2 flops | a leaf near each place (specification, ECO provisions) | nearest ungated leaves hold 11 to 22 registers; channel 1's counters and the register file's `core_clk` leaf are over the cluster size of 20 (`eco_room` fails) | r08 |
 | RTL line and branch coverage | 90% | 99.93% lines, 98.99% branches | r06 sign-off |
 | mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 95% | `make function` on 666b980 |
 | `make signoff` from a clean checkout | recorded | r08, in parts at eight threads: 18 min from synthesis through placement, 22 min clock tree, 22 min global route, 109 min of detailed route at twelve threads (36.5 GB peak, beside analysis jobs), 5 min trim and swaps, then fill, final report, GDS and sign-off | r08 |
 
-The figures are from run r08's sign-off run and the project's checks on its
-final database (commits d5e769a and cfa539e, see the run record), except
-where the run column names another. The runs are recorded in [runs/README.rst](runs/README.rst).
+The figures are from runs r08 and r08b (sign-off and the project's checks on
+their final databases, commits d5e769a, cfa539e and eaf0ec2, see the run
+record), as the run column names. The runs are recorded in [runs/README.rst](runs/README.rst).
 
 ## Using it
 
