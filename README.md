@@ -44,7 +44,8 @@ a clean rebuild of the head of main must still show the same result before
 the base is frozen.
 
 The project's own checks on r08b pass except `eco_room` (see the targets
-below). The two ECOs are written as patches with their bench cases, and
+below) and `overflow`, which refuses the global route's log because the
+recovery moved the results' dates past it (the log reads 0 overflow). The two ECOs are written as patches with their bench cases, and
 their flow stage has run on r06's and r07's routed databases up to the
 incremental global route; neither ECO is routed or signed off. A routing ECO
 sweeps the whole block in its detailed route (38.7 minutes for the first
