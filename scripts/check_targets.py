@@ -37,8 +37,10 @@ CHANNELS = (0, 1)
 PREFIX_LAUNCH = r"u_prefix_compare\.c2_|u_prefix_loop\.(prefix_q|match_q)"
 PREFIX_CAPTURE = r"u_prefix_loop\.m0_(strip|strip_high|prefix)\["
 
-# ECO 2 flops join existing leaves, whose binding limit is the tree's cluster size
+# ECO 2 flops join existing leaves under the tree's cluster size, any leaf of the place's clock
+# within the radius serving, since its arrival lies inside the tree's skew
 CLUSTER_SIZE = 20
+LEAF_RADIUS_UM = 20.0
 ECO_PLACES = (
     ("channel 0 prefix compare", r"^u_channel0\.u_front\.u_prefix_compare\.", "core_clk"),
     ("channel 1 prefix compare", r"^u_channel1\.u_front\.u_prefix_compare\.", "core_clk"),
@@ -467,9 +469,8 @@ def centre(inst):
 
 
 # The anchor is the mean centre of a unit's registers on any clock, since the register file has no
-# core_clk register of its own. The nearest leaf is the leaf of the place's clock whose driver is
-# closest to the anchor in x plus y. Leaves behind a clock gate are left out, because the ECO 2
-# flops are clocked in every cycle.
+# core_clk register of its own. Distances are from the anchor to a leaf's driver in x plus y.
+# Leaves behind a clock gate are left out, because the ECO 2 flops are clocked in every cycle.
 def check_eco_room(block):
     sources = {}
     leaves = {}
@@ -496,19 +497,28 @@ def check_eco_room(block):
             continue
         x = sum(point[0] for point in anchors) / len(anchors)
         y = sum(point[1] for point in anchors) / len(anchors)
-        distances = [(abs(centre(driver)[0] - x) + abs(centre(driver)[1] - y), driver, count)
-                     for driver, count in leaves[clock]]
-        distance, driver, count = min(distances, key=lambda leaf: leaf[0])
+        distances = sorted(((abs(centre(driver)[0] - x) + abs(centre(driver)[1] - y), driver, count)
+                            for driver, count in leaves[clock]), key=lambda leaf: (leaf[0], leaf[1].getName()))
+        nearest_distance, nearest, nearest_count = distances[0]
+        near = [leaf for leaf in distances if um(leaf[0]) <= LEAF_RADIUS_UM]
+        if not near:
+            misses.append(f"{place}: no {clock} leaf within {LEAF_RADIUS_UM:.0f} um, the nearest is "
+                          f"{plain(nearest.getName())} at {um(nearest_distance):.1f} um")
+            continue
+        distance, driver, count = min(near, key=lambda leaf: (leaf[2], leaf[0]))
         room = CLUSTER_SIZE - count
-        lines.append(f"{place} ({len(anchors)} registers): {plain(driver.getName())} at {um(distance):.1f} um, "
-                     f"{count} registers, room {room}")
+        lines.append(f"{place} ({len(anchors)} registers): nearest {plain(nearest.getName())} at "
+                     f"{um(nearest_distance):.1f} um with {nearest_count} registers; best "
+                     f"{plain(driver.getName())} at {um(distance):.1f} um, {count} registers, room {room}; "
+                     f"within {LEAF_RADIUS_UM:.0f} um: "
+                     + ", ".join(f"{plain(leaf[1].getName())} {leaf[2]}" for leaf in near))
         if room < 1:
-            misses.append(f"{place}: {plain(driver.getName())} holds {count} registers, no room under "
-                          f"the cluster size of {CLUSTER_SIZE}")
+            misses.append(f"{place}: no leaf within {LEAF_RADIUS_UM:.0f} um has room under the cluster size of "
+                          f"{CLUSTER_SIZE} (best {plain(driver.getName())} with {count} registers)")
     counted = " and ".join(f"{len(found)} on {clock or 'no clock port'}"
                            for clock, found in sorted(leaves.items(), key=lambda item: str(item[0])))
-    report("eco_room", misses, f"nearest ungated leaf to each of {len(ECO_PLACES)} places, cluster size "
-                               f"{CLUSTER_SIZE} registers, ungated leaves {counted}", lines)
+    report("eco_room", misses, f"best ungated leaf within {LEAF_RADIUS_UM:.0f} um of each of {len(ECO_PLACES)} "
+                               f"places, cluster size {CLUSTER_SIZE} registers, ungated leaves {counted}", lines)
 
 
 # global route overflow

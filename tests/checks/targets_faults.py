@@ -7,6 +7,9 @@ import tempfile
 
 import odb
 
+# the target check's cluster size
+CLUSTER_SIZE = 20
+
 RESULTS = "build/pse/results/asap7/pse/base"
 LOGS = "build/pse/logs/asap7/pse/base"
 CHECK = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts", "check_targets.py")
@@ -245,37 +248,42 @@ def fill_leaf(arguments, folder):
     code, verdicts, output = run_check(arguments, [], "eco_room")
     places = []
     for line in lines_of(output, "eco_room"):
-        match = re.match(r"^\s+(.+?) \(\d+ registers\): (\S+) at [\d.]+ um, (\d+) registers, room (-?\d+)$", line)
+        match = re.match(r"^\s+(.+?) \(\d+ registers\): nearest .*; best \S+ at [\d.]+ um, \d+ registers, "
+                         r"room (-?\d+); within [\d.]+ um: (.+)$", line)
         if match:
-            places.append((int(match.group(4)), match.group(1), match.group(2), int(match.group(3))))
+            near = [entry.rsplit(" ", 1) for entry in match.group(3).split(", ")]
+            places.append((int(match.group(2)), match.group(1), [(name, int(count)) for name, count in near]))
     if not places:
         raise RuntimeError(f"eco_room names no leaf on the clean input (exit {code})")
-    room, place, driver_name, count = min(places)
+    room, place, near = min(places)
 
-    # the leaf nearest the place with the least room is filled up to the cluster size
+    # every leaf within reach of the place with the least room is filled up to the cluster size
     db, block = open_copy(stage_odb(arguments))
-    driver = block.findInst(driver_name)
-    if driver is None:
-        raise RuntimeError(f"{driver_name} is not in the database")
-    leaf = next(iterm.getNet() for iterm in driver.getITerms() if iterm.isOutputSignal())
-    register = next(iterm.getInst() for iterm in leaf.getITerms() if iterm.getMTerm().getName() == "CLK"
-                    and iterm.getInst().getMaster().isSequential()
-                    and not iterm.getInst().getMaster().getName().startswith("ICG"))
-    x, y = driver.getLocation()
-    for index in range(max(room, 0)):
-        inst = odb.dbInst_create(block, register.getMaster(), f"eco_room_register_{index}")
-        inst.setLocation(x, y)
-        inst.setPlacementStatus("PLACED")
-        inst.findITerm("CLK").connect(leaf)
-        for iterm in inst.getITerms():
-            if iterm.getSigType() in ("POWER", "GROUND"):
-                supply = block.findNet("VDD" if iterm.getSigType() == "POWER" else "VSS")
-                if supply is not None:
-                    iterm.connect(supply)
+    added = 0
+    for driver_name, count in near:
+        driver = block.findInst(driver_name)
+        if driver is None:
+            raise RuntimeError(f"{driver_name} is not in the database")
+        leaf = next(iterm.getNet() for iterm in driver.getITerms() if iterm.isOutputSignal())
+        register = next(iterm.getInst() for iterm in leaf.getITerms() if iterm.getMTerm().getName() == "CLK"
+                        and iterm.getInst().getMaster().isSequential()
+                        and not iterm.getInst().getMaster().getName().startswith("ICG"))
+        x, y = driver.getLocation()
+        for index in range(max(CLUSTER_SIZE - count, 0)):
+            inst = odb.dbInst_create(block, register.getMaster(), f"eco_room_register_{added}")
+            added += 1
+            inst.setLocation(x, y)
+            inst.setPlacementStatus("PLACED")
+            inst.findITerm("CLK").connect(leaf)
+            for iterm in inst.getITerms():
+                if iterm.getSigType() in ("POWER", "GROUND"):
+                    supply = block.findNet("VDD" if iterm.getSigType() == "POWER" else "VSS")
+                    if supply is not None:
+                        iterm.connect(supply)
     path = os.path.join(folder, "full_leaf.odb")
     odb.write_db(db, path)
     odb.dbDatabase.destroy(db)
-    what = f"{room} registers added to {driver_name} ({place}), {count + room} in all"
+    what = f"{added} registers added to the {len(near)} leaves within reach of {place}, each filled to {CLUSTER_SIZE}"
     return ["--odb", path], what, None, None
 
 
