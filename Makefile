@@ -70,9 +70,17 @@ ci:
 
 ci-checks: model function xcheck xcheck-fault early check-floorplan check-floorplan-faults scan-shift-placed
 
-# the whole sign-off, then the project's own checks on the final database; every step runs and
-# the target fails if any of them failed
-signoff: final
+# the whole sign-off of the base, ECO 1 and ECO 1 plus 2 in turn, each followed by the project's
+# own checks on its final database; every step runs and the target fails if any of them failed
+.PHONY: signoff-base
+signoff:
+	status=0; \
+	for revision in base eco1 eco2; do \
+	  $(MAKE) --no-print-directory signoff-$$revision || status=1; \
+	done; \
+	exit $$status
+
+signoff-base: final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	openroad -threads 4 -exit -python scripts/check_targets.py --stage 6_final || status=1; \
@@ -236,6 +244,10 @@ ECO_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,$(foreach flavour,R L S
 ECO_LIBERTY = $(foreach group,AO INVBUF OA SIMPLE SEQ, \
   $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_RVT_SS_nldm_*.lib*))
 
+# The ECOs change the prefix-to-mask path that the base keeps room on, and route through the
+# incremental global route of their own stage, so those two targets are the base's alone.
+ECO_TARGETS = outline,slvt,port_clock,eco_room,m7_tracks,pins,routing_layers
+
 # ECO name, the variant it starts from
 define functional_eco
 .PHONY: $(1) $(1)-synth $(1)-patch $(1)-route $(1)-design $(1)-scan-shift $(1)-xcheck signoff-$(1)
@@ -282,6 +294,8 @@ $(1)-design: $(1)-tree
 signoff-$(1): $(VARIANTS)/$(1)/6_final.odb $(1)-design
 	status=0; \
 	signoff run signoff/pse_$(1).toml $$(SIGNOFF_FLAGS) --out build/signoff/pse_$(1) || status=1; \
+	openroad -threads 4 -exit -python scripts/check_targets.py --stage 6_final --results $(VARIANTS)/$(1) \
+	  --floorplan $(RESULTS)/2_1_floorplan.odb --only $$(ECO_TARGETS) || status=1; \
 	$$(MAKE) --no-print-directory $(1)-scan-shift || status=1; \
 	$$(MAKE) --no-print-directory $(1)-xcheck || status=1; \
 	exit $$$$status
