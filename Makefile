@@ -133,6 +133,17 @@ targets:
 targets-faults:
 	openroad -threads 4 -exit -python tests/checks/targets_faults.py --stage $(TARGETS_STAGE)
 
+# SRAM clock pins against their register mean and the window of their own paths, a session per
+# corner: make sram-clocks (STAGE=6_final by default)
+.PHONY: sram-clocks
+
+sram-clocks:
+	mkdir -p build/pse/reports/asap7/pse/base
+	status=0; for corner in slow typical fast; do \
+	  openroad -threads 4 -exit -python scripts/sram_clocks.py --stage $(TARGETS_STAGE) --corner $$corner \
+	    --out build/pse/reports/asap7/pse/base/$(TARGETS_STAGE)_sram_clocks_$$corner.rpt || status=1; \
+	done; exit $$status
+
 # hand-off views of a revision from its final database: make views REVISION=eco1
 # (base, eco1 or eco2). Each view kind and corner has a session of its own, because a session
 # with several corners loaded gives the fast view the slow clock-to-output.
