@@ -527,6 +527,22 @@ proc clock_leaves {net} {
   return $leaves
 }
 
+# registers clocked by a leaf net, clock gates aside
+proc leaf_registers {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[[$iterm getMTerm] getName] eq "CLK" && [$master isSequential] && ![$master isBlock]
+        && ![string match ICG* [$master getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# the eco_room target's radius, x plus y from the new flop to the leaf's buffer
+set leaf_radius 20.0
+
 # nearest sink of the same kind as a new register on a set of nets
 proc nearest_sink {inst nets pin} {
   set best ""
@@ -564,10 +580,35 @@ foreach entry $registers {
   }
   lassign [nearest_sink $inst $leaves CLK] sink gap
   set leaf [expr {$sink eq "" ? $source : [$sink getNet]}]
+
+  # The leaf with the fewest registers within the leaf radius takes the new flop, the same
+  # choice as the eco_room target check, so that no leaf goes over the cluster size. Without
+  # one in reach the nearest sink's leaf takes it.
+  set best_count ""
+  foreach candidate $leaves {
+    set driver [driver_of $candidate]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+      continue
+    }
+    set reach [distance [centre $inst] [centre [$driver getInst]]]
+    if {$reach > $leaf_radius * $dbu} {
+      continue
+    }
+    set count [leaf_registers $candidate]
+    if {$best_count eq "" || $count < $best_count || ($count == $best_count && $reach < $best_reach)} {
+      set leaf $candidate
+      set best_count $count
+      set best_reach $reach
+    }
+  }
+  if {$best_count eq ""} {
+    utl::warn FLW 998 "[$inst getName]: no ungated leaf within $leaf_radius um, nearest sink's leaf taken"
+  }
   set fanout [llength [$leaf getITerms]]
   [$inst findITerm CLK] connect $leaf
-  utl::info FLW 999 [format "%s: clock from leaf %s (%d pins before), nearest sink %.1f um away" \
-    [$inst getName] [$leaf getName] $fanout [expr {$gap eq "" ? -1 : $gap / double($dbu)}]]
+  utl::info FLW 999 [format "%s: clock from leaf %s (%d pins, %d registers before), nearest sink %.1f um away" \
+    [$inst getName] [$leaf getName] $fanout [expr {[leaf_registers $leaf] - 1}] \
+    [expr {$gap eq "" ? -1 : $gap / double($dbu)}]]
 
   if {[string match ICG* [[$inst getMaster] getName]]} {
     [$inst findITerm SE] connect [source_net [dict get $inputs SE]]

@@ -64,7 +64,11 @@ proc route {} {
 }
 
 # detailed routing, then antenna repair as the flow does it
+# The router sweeps every net of the block however few are open, so it takes the base's
+# routing threads rather than the ECO stage's four.
+set_thread_count $::env(PSE_ROUTE_THREADS)
 route
+set_thread_count $::env(NUM_CORES)
 if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
   set rounds 1
   if {[repair_antennas]} {
