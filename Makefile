@@ -86,6 +86,7 @@ signoff-base: final
 	openroad -threads 4 -exit -python scripts/check_targets.py --stage 6_final || status=1; \
 	$(PYTHON) scripts/scan_shift.py --stage 6_final || status=1; \
 	$(PYTHON) scripts/xcheck.py || status=1; \
+	$(MAKE) --no-print-directory sram-clocks || status=1; \
 	exit $$status
 
 # layout picture of a stage's database: make picture STAGE=3_place

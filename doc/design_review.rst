@@ -221,16 +221,22 @@ that covers it.
        FF. Read setup slack is at least 469 ps and input setup at least
        137 ps, so the early clock costs nothing that matters, while input
        hold at FF is the tight side (-1.8 ps at channel 0's prefix block
-       buffer). The specification stands. The tree script now measures the
-       rising edge at both corners against the register mean, aims at 25 ps
-       early and trims the tap and macro buffers. A block buffer's two clock
-       pins load its buffer with 50 fF, which had given 161 ps of slew.
-     - clock-tree stage on run r07's placement: 3 of 24 pins in the window
+       buffer). The tree script measures the rising edge at both corners
+       against the register mean, aims at 25 ps early and trims the tap and
+       macro buffers. A block buffer's two clock pins load its buffer with
+       50 fF, which had given 161 ps of slew. The tap buffer and the long
+       wire to each macro still spread the pins over more than the band, so
+       the specification now asks for the window of each macro's own paths
+       instead of the band (Clock tree section), measured by
+       ``scripts/sram_clocks.py`` at SS, TT and FF.
+     - clock-tree stage on run r07's placement: 3 of 24 pins in the band
        (1 before); run r07's sign-off: 35 SRAM input pins miss hold at FF,
-       worst -11.3 ps. Run r08: 6 of 24 pins in the window after the tree,
-       one SRAM's clock buffer taken to SLVT by the swaps on the extracted
-       layout, and no SRAM input misses hold in its sign-off
-     - open, 18 of 24 pins outside the window
+       worst -11.3 ps. Run r08b's final database: pins from 72.9 ps early to
+       22.7 ps late at SS and 47.0 to 10.6 ps early at FF, 6 to 12 of 24 in
+       the old band, every SRAM path met, input hold at FF +3.1 ps at worst,
+       input setup +128.5 ps and read setup +443.7 ps at worst. The fault
+       runs (no parasitics, a disconnected SRAM clock) exit 2 and 1
+     - covered, specification changed
    * - R14
      - In run r06 some scan hops crossed most of the die's height.
      - low

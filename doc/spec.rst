@@ -634,14 +634,28 @@ Clock tree
 Both clocks enter at the north-west pin group. The clock wire is estimated on
 M5 while the tree is built.
 
-The SRAM clock pins are taken off the macro tree and hung on the register tree
-20 to 30 ps early. The SRAM model asks 50 ps of hold on each input at all
-corners, against a fast-corner clock-to-output of about 40 ps for the
-launching flops, and the 8 ps hold uncertainty adds to that. A clock that is
-20 to 30 ps early covers most of the difference without hold buffers on the
-several thousand SRAM input pins. The read paths pay nothing, because the
-macro launches earlier. The SRAM input paths lose the same 20 to 30 ps of
-setup time, which they can spare. These figures rest on the typical-only SRAM
+The SRAM clock pins are taken off the macro tree and hung on the register
+tree, aiming 25 ps early of the register mean. The SRAM model asks 50 ps of
+hold on each input at all corners, against a fast-corner clock-to-output of
+about 40 ps for the launching flops, and the 8 ps hold uncertainty adds to
+that, so an early clock saves hold buffers on the several thousand SRAM input
+pins. The read paths pay nothing, because the macro launches earlier, and the
+input paths lose the same time of setup, which they can spare.
+
+The pins are not held to a fixed band. Each SRAM clock pin must arrive where
+every input and read path of its macro meets setup and hold at SS, TT and FF
+on the extracted layout, and ``scripts/sram_clocks.py`` reports each pin's
+offset from its clock's register mean and the window that its own paths
+allow, one corner a session, and fails where a path misses. The earlier band
+of 20 to 30 ps early is dropped, because the tap buffer and the long wire to
+each macro spread the pins over more than the band while every path keeps its
+margin. On run r08b's final database the pins lie from 72.9 ps early to
+22.7 ps late at SS, 55.4 ps early to 0.5 ps late at TT and 47.0 to 10.6 ps
+early at FF, with 6, 9 and 12 of the 24 pins inside the old band. Input setup
+keeps at least 128.5 ps, read setup at least 443.7 ps and read hold at least
+98.3 ps, and input hold at FF is the tight side at +3.1 ps (channel 0's heap
+bank 1). A common offset anywhere from 110.0 ps early to 18.8 ps early would
+meet every path to first order. These figures rest on the typical-only SRAM
 model and are estimates.
 
 Each SRAM's clock pins get a buffer beside the macro, fed through a second
