@@ -279,8 +279,9 @@ that covers it.
        place`` and the full flow are unchanged.
      - ``.ci/run`` from a clean clone with an empty HOME: 27.1 and 22.0
        minutes on commit 04b3cd7 with the new target, 23.8 on c33e3a8 and
-       21.7 on e654b28, every check passing
-     - open, 21.7 minutes against 20, most of it global placement
+       21.7 on e654b28, every check passing; 19 minutes on a55a1db beside
+       the clock-tree stage and global route of run r10
+     - covered, 19 minutes on the latest run
    * - R17
      - The timing ECO's detailed route was killed for memory beside a
        sign-off run. A detailed route of the block takes about 36 GB of the

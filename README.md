@@ -101,9 +101,10 @@ runs `signoff run signoff/pse.toml --early`, the floorplan, supply and scan
 check (`scripts/check_floorplan.py`) with its deliberate faults and the scan
 shift simulation (`scripts/scan_shift.py`), four jobs at a time. From a clean
 clone with an empty HOME it took 27.1 and 22.0 minutes on commit 04b3cd7 with
-this target, 23.8 minutes on commit c33e3a8 and 21.7 minutes on commit
-e654b28, each beside other jobs (a global route or a sign-off run beside the
-last two). Global placement takes 10 to 15 of them.
+this target, 23.8 minutes on commit c33e3a8, 21.7 minutes on commit
+e654b28 and 19 minutes on commit a55a1db, each beside other jobs (a global
+route or a sign-off run beside the two before last, the clock tree and global
+route of run r10 beside the last). Global placement takes 10 to 15 of them.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make final` (the flow stages, eight threads each, the detailed
