@@ -649,13 +649,13 @@ offset from its clock's register mean and the window that its own paths
 allow, one corner a session, and fails where a path misses. The earlier band
 of 20 to 30 ps early is dropped, because the tap buffer and the long wire to
 each macro spread the pins over more than the band while every path keeps its
-margin. On run r08b's final database the pins lie from 72.9 ps early to
+margin. On run r10's final database the pins lie from 72.9 ps early to
 22.7 ps late at SS, 55.4 ps early to 0.5 ps late at TT and 47.0 to 10.6 ps
-early at FF, with 6, 9 and 12 of the 24 pins inside the old band. Input setup
-keeps at least 128.5 ps, read setup at least 443.7 ps and read hold at least
-98.3 ps, and input hold at FF is the tight side at +3.1 ps (channel 0's heap
-bank 1). A common offset anywhere from 110.0 ps early to 18.8 ps early would
-meet every path to first order. These figures rest on the typical-only SRAM
+early at FF, with 6, 9 and 12 of the 24 pins inside the old band. Input hold
+at FF is the tight side at +3.4 ps (channel 1's heap bank 1), and a common
+offset anywhere from 113.3 ps early to 18.7 ps early would meet every path
+to first order. On run r08b input setup kept at least 128.5 ps, read setup
+at least 443.7 ps and read hold at least 98.3 ps. These figures rest on the typical-only SRAM
 model and are estimates.
 
 Each SRAM's clock pins get a buffer beside the macro, fed through a second

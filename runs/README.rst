@@ -108,3 +108,23 @@ record says otherwise. Cells are ``placed_cells`` (no fill, decap or tap).
      - 14,483 um2
      - 95,632
      - r08_closure.rst
+   * - 9
+     - detailed route (machine stopped before fill and sign-off)
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 after detailed route
+     - not read
+     - not read
+     - r10_rebuild.rst
+   * - 10
+     - GDS and the whole sign-off from a clean checkout (fails on slew alone)
+     - +16.4 ps (sign-off, SS)
+     - 0
+     - +1.4 ps (sign-off, FF)
+     - 0
+     - 0; sign-off's routing, drc and lvs pass
+     - 14,483 um2
+     - 95,632
+     - r10_rebuild.rst

@@ -8,11 +8,11 @@ pse,core_area_um2,81669.8
 pse,die_area_um2,82920.5
 pse,excepted_endpoints,0
 pse,exceptions,2
-pse,hold_slack_ns,0.00127
+pse,hold_slack_ns,0.001445
 pse,period_ns,0.9375
-pse,power_mw,204.808
-pse,setup_slack_ns,0.005203
+pse,power_mw,204.803
+pse,setup_slack_ns,0.016414
 pse,short_value_rate,995
 pse,synth_cells,88522
 pse,timed_endpoints,88310
-pse,wire_length_um,719198
+pse,wire_length_um,719216
