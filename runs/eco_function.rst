@@ -80,11 +80,18 @@ Cases and where the bench holds them:
 Weaknesses found in this run:
 
 * No vector holds a value that shares exactly one byte with a capped value.
+  A page with that case made the ECO 2 vectors 1,507,025 bytes, over the
+  model test's 1,500,000, and the smaller variants tried either saved too
+  little or no longer followed a capped value, so the case is not in.
 * A clear in the first cycle after a ``core_clk`` reset can only meet flags
   that the reset has already cleared, so that case shows the write taken and
   answered, not a flag cleared.
 * The mutant draw hit no line of ECO 1 and one of ECO 2 (``cap_reached``
   stuck at 0, caught). No second draw was run.
-* The four-state check does not read ``CAP_STATUS`` in the ECO 2 tree.
+* The four-state check of this run did not read ``CAP_STATUS`` in the ECO 2
+  tree. The ECO 2 patch now has it read the register after reset and fail on
+  an unknown bit: ``make eco2-xcheck`` then gives 33 passed, 0 failed, and
+  its fault run (``--fault cap``, the flag without its reset) fails with
+  ``CAP_STATUS`` read as ``0000000X``, which the earlier check missed.
 * Not run: the gate-level bench and every layout check, which need the
   routed ECO databases.
