@@ -9,7 +9,7 @@ and suffix lengths, and returns the encoded page on a 256-bit AXI4-Stream with
 a 64-bit size descriptor. A 32-bit AXI4-Lite port on `cfg_clk` (533 MHz) holds
 the limits, enables and counters. Each channel has ten SRAM macros, 20 in all.
 
-<img src="runs/r08_final.png" width="300" alt="final layout of run r08: macros outlined in blue with their pin edges in red, flops green, logic grey, buffers yellow, scan chains white, pins magenta">
+<img src="runs/r10_final.png" width="300" alt="final layout of run r10: macros outlined in blue with their pin edges in red, flops green, logic grey, buffers yellow, scan chains white, pins magenta">
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), integration notes in
@@ -18,45 +18,42 @@ are in [doc/interface.rst](doc/interface.rst), integration notes in
 
 ## Status
 
-**Run r08b's database gives SIGNOFF PASS** (27 checks passed, with lock,
-frozen, antenna, rebuilt, levels, faults and record not applicable), but it
-is not yet a sign-off from a clean checkout, so the base is **not frozen**.
+**Not signed off.** Run r10 rebuilt the base from a clean checkout (commit
+1cb2471, whose flow is that of a4b0ef7) with `make signoff-base`, and its
+sign-off passes every check but slew: `SIGNOFF FAIL pse (not signed off): 26
+passed; failed: electrical`. The misses are the loads of one 105-pin net
+driven by a placement buffer, 0.3203 ns at SS and 0.342 ns at FF against
+0.32 ns, listed in signoff/pending. Setup is +16.4 ps at SS, hold +11.5,
++8.9 and +1.4 ps at SS, TT and FF, the static drop 1.41% on VDD and 1.16%
+on VSS, the detailed route ends with 0 violations, and routing, drc and lvs
+pass. The project's own checks, the scan shift (16 of 16 chains), the
+four-state check and the SRAM clock report pass on its final database
+(record in [runs/r10_rebuild.rst](runs/r10_rebuild.rst)). The base is
+**not yet frozen**: the slew pass that mends it belongs at the end of the
+routing stage, by threshold swaps that move no wire, so its floorplan, pins,
+macros, grid and clock tree are those that the freeze will keep.
+
 The RTL is **frozen** (unchanged since commit 59a28d9, see the
 specification's RTL freeze section), and its scan netlist fixes the outline
 at 252.56 x 328.32 um (13,368.6 um2 of cells and 24,201.7 um2 of macros at
-46%).
+46%). Run r08b, run r08's routed database with the end of its routing stage
+redone, gave SIGNOFF PASS, but its stages up to the detailed route had
+repaired against earlier constraints, so it was not a clean rebuild
+([runs/r08_closure.rst](runs/r08_closure.rst)).
 
-Run r08 rebuilt the block from synthesis in a clean clone, with the scan
-stitch along the clock tree, SLVT clock gates, chains that end beside their
-scan outputs, a 20% slew margin and threshold swaps on the extracted layout.
-Its sign-off failed on hold alone: -9.0 ps at FF on 3 endpoints and -6.3 ps
-at TT, on `scan_in[15]` and two `s1_axis_tuser` inputs. Both mode files had
-timed chain 15's scan ports against `core_clk` while the chain holds the
-`cfg_clk` registers. Commits dc6cfc1 and eaf0ec2 time them against
-`cfg_clk` and mend port paths to 15 ps on the extracted layout. Run r08b
-redid the end of r08's routing stage with eaf0ec2 on r08's routed database,
-then fill, final report, GDS and sign-off: setup +5.2 ps at SS, hold +11.5,
-+9.1 and +1.3 ps at SS, TT and FF, static drop 1.41% on VDD and 1.16% on
-VSS, and every electrical, routing, drc and lvs check passes (records in
-[runs/r08_closure.rst](runs/r08_closure.rst)). Its stages up to the detailed
-route repaired against the earlier constraints for chain 15's two ports, so
-a clean rebuild of the head of main must still show the same result before
-the base is frozen.
-
-The project's own checks on r08b pass except `eco_room` (see the targets
-below) and `overflow`, which refuses the global route's log because the
-recovery moved the results' dates past it (the log reads 0 overflow). The two ECOs are written as patches with their bench cases, and
-their flow stage has run on r06's and r07's routed databases up to the
-incremental global route; neither ECO is routed or signed off. A routing ECO
-sweeps the whole block in its detailed route (38.7 minutes for the first
-pass on r07), so each ECO costs about one detailed route.
+The two ECOs are written as patches with their bench cases. Both ECO trees
+pass the design, bench, coverage, mutant and four-state checks
+([runs/eco_function.rst](runs/eco_function.rst)). Their flow stage has run
+on r06's and r07's routed databases up to the incremental global route;
+neither ECO is routed or signed off, and no hand-off views of any revision
+are built from a signed-off database yet.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, 0.9375 ns, OCV and uncertainty | no violation | +5.2 ps (sign-off) | r08b |
-| hold at SS, TT and FF | no violation | +11.5, +9.1 and +1.3 ps (sign-off; r08 before the port fix: -6.3 ps at TT, -9.0 ps at FF) | r08b |
+| setup at SS, 0.9375 ns, OCV and uncertainty | no violation | +16.4 ps (sign-off) | r10 |
+| hold at SS, TT and FF | no violation | +11.5, +8.9 and +1.4 ps (sign-off) | r10 |
 | setup WNS after placement (slow corner, OCV, uncertainty) | -47 ps or better | -46.8 ps (TNS -73.0 ps) | r08 |
 | long-value rate | 990 beats per 1,000 cycles | 997 | bench `workload` |
 | short-value rate per unit of packer width | 990 values per 1,000 cycles | 995 (1,990 at width 2) | bench `workload` |
@@ -66,7 +63,7 @@ pass on r07), so each ECO costs about one detailed route.
 | SLVT share | 32% or less | 6.07% | r08 |
 | port registers from their clock's mean | within 5% of the period | worst +34.6 ps, none beyond 5% (extracted); sign-off clocks check passes | r08 |
 | `cfg_clk` register mean against `core_clk`'s | within 10 ps at SS and FF | +6.3 ps at SS, -8.9 ps at FF (extracted, after the trim; r06 +56.6 and +16.8) | r08 |
-| static IR drop per rail | 3% (2.7% in the base, for the ECOs) | 1.41% VDD (9.9 mV), 1.16% VSS (sign-off; r06 3.82% and 3.10%) | r08b |
+| static IR drop per rail | 3% (2.7% in the base, for the ECOs) | 1.41% VDD (9.9 mV), 1.16% VSS (sign-off; r06 3.82% and 3.10%) | r10 |
 | global-route overflow | 0 | 0 (13.73% of resources used) | r08 |
 | M7 reservation | every third track free | 0 wires on the 1,315 reserved tracks | r08 |
 | DRC | kit deck, no class beyond a stock block's | detailed route ends with 0 violations; sign-off's routing, drc and lvs checks pass | r08b |
