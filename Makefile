@@ -145,6 +145,18 @@ sram-clocks:
 	    --out build/pse/reports/asap7/pse/base/$(TARGETS_STAGE)_sram_clocks_$$corner.rpt || status=1; \
 	done; exit $$status
 
+# register latency, tree levels and the worst paths' common point and CRPR, a session per corner:
+# make clock-tree (STAGE=6_final by default), and its fault run on damaged inputs
+.PHONY: clock-tree clock-tree-faults
+
+clock-tree:
+	status=0; for corner in slow fast; do \
+	  openroad -threads 4 -exit -python scripts/clock_tree.py --stage $(TARGETS_STAGE) --corner $$corner || status=1; \
+	done; exit $$status
+
+clock-tree-faults:
+	openroad -threads 4 -exit -python tests/checks/clock_tree_faults.py --stage $(TARGETS_STAGE)
+
 # hand-off views of a revision from its final database: make views REVISION=eco1
 # (base, eco1 or eco2). Each view kind and corner has a session of its own, because a session
 # with several corners loaded gives the fast view the slow clock-to-output.
