@@ -37,11 +37,12 @@ def disconnected_leaf(arguments, folder):
     if not leaves:
         raise RuntimeError("the database has no core_clk leaf buffer")
     leaf = leaves[0]
+    name = plain(leaf.getName())
     leaf.findITerm("A").disconnect()
     path = os.path.join(folder, "disconnected.odb")
     odb.write_db(db, path)
     odb.dbDatabase.destroy(db)
-    return ["--odb", path], f"input of {plain(leaf.getName())} disconnected"
+    return ["--odb", path], f"input of {name} disconnected"
 
 
 FAULTS = [("missing_spef", missing_spef), ("disconnected_leaf", disconnected_leaf)]
