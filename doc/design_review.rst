@@ -193,7 +193,18 @@ that covers it.
        272 and 306 ps uncommon, about 29 ps of derate, of which CRPR returns
        13.2. The scan links, most of those meetings, now stay within one
        tree (R12). A shared trunk for the two trees is not built.
-     - analysis of run r06; hold_buffers.py
+     - analysis of run r06; hold_buffers.py. ``scripts/clock_tree.py`` on
+       run r10's final database with its SPEF, with the flow's written
+       constraints and ``scan_en`` at 0: the ``core_clk`` register mean is
+       386.9 ps at SS (345.0 to 419.2, gated 390.5, ungated 371.6) and
+       255.3 ps at FF, with 10 to 11 levels to gated flops, 11 to ungated
+       ones and 16 on ``cfg_clk``, the port wire's three buffers included.
+       The worst setup path (+16.4 ps) shares 8 cells, up to
+       ``clkbuf_3_6_0_core_clk``, and has 3 uncommon on each side (156.4
+       and 106.4 ps), CRPR 36.2 ps. The worst register hold path at FF
+       (+2.1 ps) shares 7 cells, 85.0 and 107.4 ps uncommon, CRPR 21.1 ps.
+       Its fault run (no SPEF, a leaf cut off its clock) exits 2 and 1 on
+       the clock-tree stage's database
      - open for functional paths between the two trees
    * - R12
      - The 13,859 hold buffers (2.6% of the area) were never broken down.

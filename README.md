@@ -53,6 +53,7 @@ are built from a signed-off database yet.
 | target | specification | measured | run |
 |---|---|---|---|
 | setup at SS, 0.9375 ns, OCV and uncertainty | no violation | +16.4 ps (sign-off) | r10 |
+| slew at SS, TT and FF | no violation | 8, 12 and 29 pins over 0.32 ns, worst 0.342 ns at FF, on one net (sign-off; in signoff/pending) | r10 |
 | hold at SS, TT and FF | no violation | +11.5, +8.9 and +1.4 ps (sign-off) | r10 |
 | setup WNS after placement (slow corner, OCV, uncertainty) | -47 ps or better | -46.8 ps (TNS -73.0 ps) | r08 |
 | long-value rate | 990 beats per 1,000 cycles | 997 | bench `workload` |
@@ -62,13 +63,13 @@ are built from a signed-off database yet.
 | aspect ratio | 1.3 | 1.300 (252.56 x 328.32 um) | r06 |
 | SLVT share | 32% or less | 6.07% | r08 |
 | port registers from their clock's mean | within 5% of the period | worst +34.6 ps, none beyond 5% (extracted); sign-off clocks check passes | r08 |
-| `cfg_clk` register mean against `core_clk`'s | within 10 ps at SS and FF | +6.3 ps at SS, -8.9 ps at FF (extracted, after the trim; r06 +56.6 and +16.8) | r08 |
+| `cfg_clk` register mean against `core_clk`'s | within 10 ps at SS and FF | +5.9 ps at SS, -9.2 ps at FF (extracted, after the trim; before it +13.1 and -6.9; r06 +56.6 and +16.8) | r10 |
 | static IR drop per rail | 3% (2.7% in the base, for the ECOs) | 1.41% VDD (9.9 mV), 1.16% VSS (sign-off; r06 3.82% and 3.10%) | r10 |
 | global-route overflow | 0 | 0 (13.73% of resources used) | r08 |
 | M7 reservation | every third track free | 0 wires on the 1,315 reserved tracks | r08 |
-| DRC | kit deck, no class beyond a stock block's | detailed route ends with 0 violations; sign-off's routing, drc and lvs checks pass | r08b |
+| DRC | kit deck, no class beyond a stock block's | detailed route ends with 0 violations; sign-off's routing, drc and lvs checks pass | r10 |
 | scan | 16 chains shift | 16 of 16 pass on the final netlist | r08 |
-| clock-leaf room for the ECO 2 flops | a leaf near each place (specification, ECO provisions) | nearest ungated leaves hold 11 to 22 registers; channel 1's counters and the register file's `core_clk` leaf are over the cluster size of 20 (`eco_room` fails) | r08 |
+| clock-leaf room for the ECO 2 flops | a leaf within 20 um of each place with room under the cluster size of 20 (specification, ECO provisions) | room 3 to 15 registers on the best leaf of each place, least at the register file's `core_clk` leaf (`eco_room` passes; in r08 the nearest leaves alone held 11 to 22) | r10 |
 | RTL line and branch coverage | 90% | 99.93% lines, 98.99% branches | r06 sign-off |
 | mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 95% | `make function` on 666b980 |
 | `make signoff` from a clean checkout | recorded | r08, in parts at eight threads: 18 min from synthesis through placement, 22 min clock tree, 22 min global route, 109 min of detailed route at twelve threads (36.5 GB peak, beside analysis jobs), 5 min trim and swaps, then fill, final report, GDS and sign-off | r08 |
