@@ -80,8 +80,12 @@ export MAX_ROUTING_LAYER = M7
 # routing
 export PRE_DETAIL_ROUTE_TCL = $(PSE_FLOW)/route_pre.tcl
 export PSE_ROUTE_THREADS = 12
-# the cfg_clk chain is trimmed on extracted parasitics once routed
+# the cfg_clk chain is trimmed on extracted parasitics once routed, and nets whose extracted
+# slew comes within 10% of the library's 320 ps are split (a buffer takes the far half where the
+# driver is a register or macro)
 export POST_DETAIL_ROUTE_TCL = $(PSE_FLOW)/route_post.tcl
+export PSE_SLEW_SPLIT_PS = 288
+export PSE_SLEW_BUFFER = BUFx6f_ASAP7_75t_L
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(PSE_FLOW)/final_report_pre.tcl

@@ -1,7 +1,15 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-log_cmd read_db $::env(RESULTS_DIR)/5_2_route_untrimmed.odb
+# The first pass (PSE_TRIM_PASS trim) trims the chain, mends setup and hold and lists the nets
+# near the slew limit; the second (split), on the database with those nets split, mends setup
+# and hold again and lists what is still near the limit. Each writes its own files.
+set pass [expr {[info exists ::env(PSE_TRIM_PASS)] ? $::env(PSE_TRIM_PASS) : "trim"}]
+if {$pass ni {trim split}} {
+  utl::error FLW 1043 "PSE_TRIM_PASS is $pass, not trim or split"
+}
+set stem [dict get {trim 5_2_route_trim split 5_2_route_split} $pass]
+log_cmd read_db $::env(RESULTS_DIR)/[dict get {trim 5_2_route_untrimmed.odb split 5_2_route_split.odb} $pass]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
@@ -15,7 +23,7 @@ set_propagated_clock [all_clocks]
 # register means on extracted parasitics
 define_process_corner -ext_model_index 0 X
 log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_2_route_trim.spef
+set spef $::env(RESULTS_DIR)/$stem.spef
 write_spef $spef
 foreach corner {slow fast} {
   log_cmd read_spef -corner $corner $spef
@@ -93,7 +101,8 @@ set before [lmap link $links {[$link getMaster] getName}]
 set offsets $start
 
 # Single swaps are measured and the best kept, until none improves the worst corner by 0.5 ps.
-for {set step 0} {$step < 3 * [llength $links]} {incr step} {
+# The second pass leaves the chain as the first trimmed it.
+for {set step 0} {$pass eq "trim" && $step < 3 * [llength $links]} {incr step} {
   set current [worst_of $offsets]
   set best_move ""
   set best_offsets $offsets
@@ -119,7 +128,7 @@ for {set step 0} {$step < 3 * [llength $links]} {incr step} {
   set offsets [cfg_offsets]
 }
 
-set report [open $::env(REPORTS_DIR)/cfg_clk_trim.txt w]
+set report [open $::env(REPORTS_DIR)/[dict get {trim cfg_clk_trim.txt split cfg_clk_split.txt} $pass] w]
 foreach corner $corners first $start last $offsets {
   set core [dict get $core_means $corner]
   puts $report [format "%s core_clk mean %.1f ps, cfg_clk mean %.1f ps before and %.1f ps after the trim" \
@@ -321,7 +330,7 @@ lassign [mend min fast -1] hold_swaps hold_left hold_ends
 lassign [mend max slow 1] setup_swaps setup_left setup_ends
 utl::info FLW 988 "threshold swaps: $hold_swaps for hold on $hold_ends endpoints ($hold_left left), $setup_swaps for setup on $setup_ends endpoints ($setup_left left); $before_swaps before, [figures] after"
 
-set report [open $::env(REPORTS_DIR)/5_2_route_swaps.txt w]
+set report [open $::env(REPORTS_DIR)/[dict get {trim 5_2_route_swaps.txt split 5_2_route_split_swaps.txt} $pass] w]
 puts $report "before: $before_swaps"
 puts $report "after: [figures]"
 foreach line $::left_ends {
@@ -332,8 +341,22 @@ dict for {name master} $changed {
 }
 close $report
 
-set swaps [open $::env(RESULTS_DIR)/5_2_route_trim.swaps w]
+set swaps [open $::env(RESULTS_DIR)/$stem.swaps w]
 dict for {name master} $changed {
   puts $swaps "$name $master"
 }
 close $swaps
+
+# nets near the slew limit
+# With the swaps in place, every pin whose slew exceeds PSE_SLEW_SPLIT_PS at either corner is
+# listed by net; the routing stage splits those nets after the first pass and reports any left
+# after the second.
+source $::env(PSE_FLOW)/slew_split.tcl
+set near [slew_split::nets [slew_split::over $::env(PSE_SLEW_SPLIT_PS)]]
+set file [open $::env(RESULTS_DIR)/$stem.slew w]
+dict for {name slew} $near {
+  puts $file "$name $slew"
+}
+close $file
+utl::info FLW 1044 [format "%d nets with pins over %s ps on extracted parasitics%s" [dict size $near] \
+  $::env(PSE_SLEW_SPLIT_PS) [expr {[dict size $near] ? ", worst [tcl::mathfunc::max {*}[dict values $near]] ps" : ""}]]
