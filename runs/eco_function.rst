@@ -109,7 +109,7 @@ reach the ECO 1 tree.
 
 The sixth, channel 0's page of 2,100-byte values in the ``long`` run, ends on
 a capped value, and the case now closes it. The added value holds the capped
-value's first 40 bytes with the second byte changed, so the lead count must
+value's first 40 bytes with the second byte changed, so the prefix count must
 stop at 1 while every other byte of both beats still matches. Its beats are
 packed apart from the page's other values, so the run's random draws are
 unchanged. ``test_short_prefixes_are_exercised`` in
