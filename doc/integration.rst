@@ -244,18 +244,15 @@ per-channel cap flags in ``CAP_STATUS``, which reads 0 in the other two.
 Not yet delivered
 -----------------
 
-The base layout of run r07 is routed and has been through the whole
-sign-off, which it does not yet pass (hold at the fast and typical corners by
-11.3 ps or less, three slew pins on a scan net, and the router's patch wires,
-lost before the routed database was written). Its static drop is 1.41% on
-VDD and 1.10% on VSS, so the block uses under half of its 3%. The base is not
-frozen and the ECOs are written but not yet routed, so no revision's views
-are delivered yet. Every view target has been run once on run r07's routed
-database, which is not the signed-off base. There the timing models have a
-cell area of 38,798.6 um2 and clock-to-output arcs of 500.9 to 751.7 ps at
-SS, 386.2 to 565.0 ps at TT and 313.3 to 460.2 ps at FF (at 2.88 fF), ten
-outputs that are tied to a constant have no arc, and the pin table holds the
-1,407 ports of the netlist. OpenSTA alone, reading ``pse.v``,
+The base layout of run r11 is signed off (SIGNOFF PASS) and frozen. Its
+static drop is 1.41% on VDD and 1.16% on VSS (sign-off), so the block uses
+under half of its 3%. The ECOs are written but not yet signed off, and no
+revision's views are delivered yet. Every view target has been run once, on
+run r07's routed database, which is not the signed-off base. There the timing
+models have a cell area of 38,798.6 um2 and clock-to-output arcs of 500.9 to
+751.7 ps at SS, 386.2 to 565.0 ps at TT and 313.3 to 460.2 ps at FF (at
+2.88 fF), ten outputs that are tied to a constant have no arc, and the pin
+table holds the 1,407 ports of the netlist. OpenSTA alone, reading ``pse.v``,
 ``pse_slow.spef`` and ``pse_func.sdc`` with the SS libraries, gives a setup
 slack of +6.6 ps, the figure of that run's sign-off. A figure in these notes is a limit unless a run
 or database is named with it.

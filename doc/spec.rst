@@ -964,6 +964,18 @@ gates and the chain links are left alone. On run r07's routed database this
 extraction reads the same worst setup and hold as sign-off (+6.6 ps at SS,
 -11.3 ps at FF).
 
+The same session lists every net with a pin whose slew exceeds 288 ps, 10%
+under the library's 320 ps, at either corner. On such a net the wire makes
+most of the slew (run r10's 105-pin placement-buffer net met the limit on
+estimates and read 0.342 ns at FF once extracted), so a faster flavour of the
+driver would gain only about 6%. Each listed net is split instead. Its loads
+are cut in two halves along the longer side of their box, and the half away
+from the driver moves to a twin of the driver on the same inputs, so no stage
+is added (behind a register or macro, a ``BUFx6f`` buffer takes it). The twin
+alone is placed, with every other cell held, and only the nets whose pins
+changed are routed again. A second extracted session then mends setup and
+hold on the split layout as above and reports any net still over 288 ps.
+
 A timing ECO that adds cells (``make timing-eco``) is kept for misses that
 swaps cannot mend. Its detailed route sweeps the whole block: on run r07,
 with 164 hold buffers added, its first pass took 38.7 minutes at 8 threads
@@ -985,11 +997,16 @@ It changes the prefix between C2 and M0 in both channels. The 50 ps of setup
 slack on that path and a placement density under 60% in the mask and crossbar
 zone leave room for it.
 
-Run r06's routed layout was measured for both (``scripts/check_targets.py``
-and the clock and site counts below, with sign-off's extracted parasitics).
-The C2 to M0 path group keeps 284.5 ps of setup slack at SS in channel 0 and
-260.0 ps in channel 1, against the 50 ps asked, and the target checks hold it
-to 50 ps on every stage (``prefix_to_mask``). The mask and crossbar zone is
+The base is frozen as run r11 built it from commit 9628bf9 (``make
+signoff-base``, SIGNOFF PASS). Its floorplan, pins, macros, power grid and
+clock tree stay as they are in both ECOs, and each ECO starts from that run's
+final database.
+
+Run r11's final database was measured for both (``scripts/check_targets.py``
+with sign-off's extracted parasitics). The C2 to M0 path group keeps 268.6 ps
+of setup slack at SS in channel 0 and 252.8 ps in channel 1, against the
+50 ps asked, and the target checks hold it to 50 ps on every stage
+(``prefix_to_mask``). On run r06's layout the mask and crossbar zone was
 46.5% logic in channel 0 and 40.5% in channel 1. Decap cells fill about half
 of every row there and no run of fill cells is longer than three sites, so the
 ECO cells are placed on sites freed by removing decap cells next to where
@@ -997,42 +1014,61 @@ they go, with every other cell held in place. No spare cells are placed, since
 none are needed and they would change the frozen base. The decap removed is
 reported, because it moves the drop that sign-off measures.
 
-The clock leaves nearest the ECO 2 flops were measured in the same layout.
-A leaf's capacitance and slew leave room for hundreds more clock pins, and
-the table gives the room under the tree's cluster size of 20 registers. The
-target check ``eco_room`` reads the same figure on the final database. The
-cluster size is the tree builder's aim, not a limit that it keeps: in run
-r08 the nearest ungated leaves to channel 1's counters and to the register
-file hold 21 and 22 registers, so ``eco_room`` fails there.
+A leaf's capacitance and slew leave room for hundreds more clock pins, so a
+leaf's room is counted under the tree's cluster size of 20 registers. The
+cluster size is the tree builder's aim, not a limit that it keeps: on run
+r08's layout the nearest ungated leaves to channel 1's counters and to the
+register file held 21 and 22 registers. A new flop therefore joins the
+ungated leaf with the fewest registers among those whose buffer lies within
+20 um of the flop's unit, and the target check ``eco_room`` makes the same
+choice on the final database. The table gives run r11's figures, with the
+distance from the centre of the unit's registers to the leaf buffer.
 
 .. list-table::
    :header-rows: 1
 
    * - where
      - nearest leaf
+     - leaf taken
      - distance
      - registers
      - room to 20
    * - channel 0 prefix compare
+     - ``clkbuf_leaf_55_core_clk_regs`` (8.4 um, 11)
      - ``clkbuf_leaf_56_core_clk_regs``
-     - 1.7 um
+     - 16.9 um
+     - 5
+     - 15
+   * - channel 1 prefix compare
+     - ``clkbuf_leaf_0_core_clk_regs`` (3.8 um, 12)
+     - the same
+     - 3.8 um
+     - 12
+     - 8
+   * - channel 0 counters
+     - ``clkbuf_leaf_66_core_clk_regs`` (4.3 um, 18)
+     - ``clkbuf_leaf_78_core_clk_regs``
+     - 12.5 um
      - 11
      - 9
-   * - channel 1 prefix compare
-     - ``clkbuf_leaf_0_core_clk_regs``
-     - 4.1 um
-     - 12
-     - 8
+   * - channel 1 counters
+     - ``clkbuf_leaf_65_core_clk_regs`` (2.6 um, 21)
+     - ``clkbuf_leaf_78_core_clk_regs``
+     - 10.1 um
+     - 11
+     - 9
    * - register file, ``core_clk``
-     - ``clkbuf_leaf_68_core_clk_regs``
-     - 12.0 um
-     - 19
-     - 1
+     - ``clkbuf_leaf_68_core_clk_regs`` (13.8 um, 22)
+     - ``clkbuf_leaf_61_core_clk_regs``
+     - 14.7 um
+     - 17
+     - 3
    * - register file, ``cfg_clk``
-     - ``clkbuf_1_1__f_cfg_clk_regs``
-     - 10.9 um
-     - 12
+     - ``clkbuf_1_1__f_cfg_clk_regs`` (9.1 um, 12)
+     - ``clkbuf_1_0__f_cfg_clk_regs``
+     - 17.1 um
      - 8
+     - 12
 
 ECO 2, on top of ECO 1, adds a sticky flag per channel, set when a prefix
 reaches 2,048 and cleared by writing 1. Bit ``n`` of ``CAP_STATUS``, whose

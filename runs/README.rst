@@ -128,3 +128,13 @@ record says otherwise. Cells are ``placed_cells`` (no fill, decap or tap).
      - 14,483 um2
      - 95,632
      - r10_rebuild.rst
+   * - 11
+     - GDS and the whole sign-off from a clean checkout, with the slew split (SIGNOFF PASS, the frozen base)
+     - +16.4 ps (sign-off, SS)
+     - 0
+     - +1.4 ps (sign-off, FF)
+     - 0
+     - 0; sign-off's routing, drc and lvs pass
+     - 14,483 um2
+     - 95,633
+     - r11_rebuild.rst

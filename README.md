@@ -9,7 +9,7 @@ and suffix lengths, and returns the encoded page on a 256-bit AXI4-Stream with
 a 64-bit size descriptor. A 32-bit AXI4-Lite port on `cfg_clk` (533 MHz) holds
 the limits, enables and counters. Each channel has ten SRAM macros, 20 in all.
 
-<img src="runs/r10_final.png" width="300" alt="final layout of run r10: macros outlined in blue with their pin edges in red, flops green, logic grey, buffers yellow, scan chains white, pins magenta">
+<img src="runs/r11_final.png" width="300" alt="final layout of run r11: macros outlined in blue with their pin edges in red, flops green, logic grey, buffers yellow, scan chains white, pins magenta">
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), integration notes in
@@ -18,65 +18,64 @@ are in [doc/interface.rst](doc/interface.rst), integration notes in
 
 ## Status
 
-**Not signed off.** Run r10 rebuilt the base from a clean checkout (commit
-1cb2471, whose flow is that of a4b0ef7) with `make signoff-base`, and its
-sign-off passes every check but slew: `SIGNOFF FAIL pse (not signed off): 26
-passed; failed: electrical`. The misses are the loads of one 105-pin net
-driven by a placement buffer, 0.3203 ns at SS and 0.342 ns at FF against
-0.32 ns, listed in signoff/pending. Setup is +16.4 ps at SS, hold +11.5,
-+8.9 and +1.4 ps at SS, TT and FF, the static drop 1.41% on VDD and 1.16%
-on VSS, the detailed route ends with 0 violations, and routing, drc and lvs
-pass. The project's own checks, the scan shift (16 of 16 chains), the
-four-state check and the SRAM clock report pass on its final database
-(record in [runs/r10_rebuild.rst](runs/r10_rebuild.rst)). The base is
-**not yet frozen**: the slew pass that mends it belongs at the end of the
-routing stage, by threshold swaps that move no wire, so its floorplan, pins,
-macros, grid and clock tree are those that the freeze will keep.
+**The base is signed off and frozen.** Run r11 rebuilt it from a clean
+checkout of commit 9628bf9 with `make signoff-base SIGNOFF_FLAGS=--record`
+and gave `SIGNOFF PASS pse: 27 passed; not applicable: lock, frozen, antenna,
+rebuilt, levels, faults, record` (the lock is not applicable in the clone;
+`signoff lock` in the checkout passes). Setup is +16.4 ps at SS, hold +11.5,
++8.9 and +1.4 ps at SS, TT and FF, the worst slew 0.2806 ns against 0.32,
+and the static drop 1.41% on VDD and 1.16% on VSS. The project's own checks,
+the scan shift (16 of 16 chains), the four-state check and the SRAM clock
+report pass on its final database. The run took 2 hours 10 minutes and
+38.5 GB at most (record in [runs/r11_rebuild.rst](runs/r11_rebuild.rst)).
+Its floorplan, pins, macros, power grid and clock tree are frozen for the
+ECOs, as the specification's ECO provisions section states.
+
+Run r10, the same flow without the slew split, failed sign-off on the slew
+of one 105-pin net (0.342 ns at FF). The routing stage now splits every net
+whose extracted slew comes within 10% of the limit, and routes only the
+changed nets again ([runs/r10_rebuild.rst](runs/r10_rebuild.rst)).
 
 The RTL is **frozen** (unchanged since commit 59a28d9, see the
 specification's RTL freeze section), and its scan netlist fixes the outline
 at 252.56 x 328.32 um (13,368.6 um2 of cells and 24,201.7 um2 of macros at
-46%). Run r08b, run r08's routed database with the end of its routing stage
-redone, gave SIGNOFF PASS, but its stages up to the detailed route had
-repaired against earlier constraints, so it was not a clean rebuild
-([runs/r08_closure.rst](runs/r08_closure.rst)).
+46%).
 
 The two ECOs are written as patches with their bench cases. Both ECO trees
 pass the design, bench, coverage, mutant and four-state checks
-([runs/eco_function.rst](runs/eco_function.rst)). Their flow stage has run
-on r06's and r07's routed databases up to the incremental global route;
-neither ECO is routed or signed off, and no hand-off views of any revision
-are built from a signed-off database yet.
+([runs/eco_function.rst](runs/eco_function.rst)). Neither ECO is yet routed
+or signed off on the frozen base, and no hand-off views of any revision are
+built from a signed-off database yet.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, 0.9375 ns, OCV and uncertainty | no violation | +16.4 ps (sign-off) | r10 |
-| slew at SS, TT and FF | no violation | 8, 12 and 29 pins over 0.32 ns, worst 0.342 ns at FF, on one net (sign-off; in signoff/pending) | r10 |
-| hold at SS, TT and FF | no violation | +11.5, +8.9 and +1.4 ps (sign-off) | r10 |
+| setup at SS, 0.9375 ns, OCV and uncertainty | no violation | +16.4 ps (sign-off) | r11 |
+| slew at SS, TT and FF | 0.32 ns | 0.2806, 0.2582 and 0.2597 ns, none over (sign-off; r10 0.342 ns at FF on one net, before the slew split) | r11 |
+| hold at SS, TT and FF | no violation | +11.5, +8.9 and +1.4 ps (sign-off) | r11 |
 | setup WNS after placement (slow corner, OCV, uncertainty) | -47 ps or better | -46.8 ps (TNS -73.0 ps) | r08 |
 | long-value rate | 990 beats per 1,000 cycles | 997 | bench `workload` |
 | short-value rate per unit of packer width | 990 values per 1,000 cycles | 995 (1,990 at width 2) | bench `workload` |
-| cells (`placed_cells`) | first estimate about 50,000 placed; corrected plan 88,500 at synthesis and 97,000 to 106,000 placed | 88,522 at synthesis, 95,632 placed after routing (miss against the first estimate and under the corrected plan, in signoff/pending) | r08 |
-| utilization | 46% of the scan netlist | 46.00% frozen, 47.77% routed | r08 |
+| cells (`placed_cells`) | first estimate about 50,000 placed; corrected plan 88,500 at synthesis and 97,000 to 106,000 placed | 88,522 at synthesis, 95,633 placed after routing (miss against the first estimate and under the corrected plan, in signoff/pending) | r11 |
+| utilization | 46% of the scan netlist | 46.00% frozen, 47.77% routed | r11 |
 | aspect ratio | 1.3 | 1.300 (252.56 x 328.32 um) | r06 |
-| SLVT share | 32% or less | 6.07% | r08 |
-| port registers from their clock's mean | within 5% of the period | worst +34.6 ps, none beyond 5% (extracted); sign-off clocks check passes | r08 |
-| `cfg_clk` register mean against `core_clk`'s | within 10 ps at SS and FF | +5.9 ps at SS, -9.2 ps at FF (extracted, after the trim; before it +13.1 and -6.9; r06 +56.6 and +16.8) | r10 |
-| static IR drop per rail | 3% (2.7% in the base, for the ECOs) | 1.41% VDD (9.9 mV), 1.16% VSS (sign-off; r06 3.82% and 3.10%) | r10 |
-| global-route overflow | 0 | 0 (13.73% of resources used) | r08 |
-| M7 reservation | every third track free | 0 wires on the 1,315 reserved tracks | r08 |
-| DRC | kit deck, no class beyond a stock block's | detailed route ends with 0 violations; sign-off's routing, drc and lvs checks pass | r10 |
-| scan | 16 chains shift | 16 of 16 pass on the final netlist | r08 |
-| clock-leaf room for the ECO 2 flops | a leaf within 20 um of each place with room under the cluster size of 20 (specification, ECO provisions) | room 3 to 15 registers on the best leaf of each place, least at the register file's `core_clk` leaf (`eco_room` passes; in r08 the nearest leaves alone held 11 to 22) | r10 |
-| RTL line and branch coverage | 90% | 99.93% lines, 98.99% branches | r06 sign-off |
-| mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 95% | `make function` on 666b980 |
-| `make signoff` from a clean checkout | recorded | r08, in parts at eight threads: 18 min from synthesis through placement, 22 min clock tree, 22 min global route, 109 min of detailed route at twelve threads (36.5 GB peak, beside analysis jobs), 5 min trim and swaps, then fill, final report, GDS and sign-off | r08 |
+| SLVT share | 32% or less | 6.07% | r11 |
+| port registers from their clock's mean | within 5% of the period | worst +31.9 ps, none beyond 5% (extracted); sign-off clocks check passes | r11 |
+| `cfg_clk` register mean against `core_clk`'s | within 10 ps at SS and FF | +5.7 ps at SS, -9.2 ps at FF (extracted, after the trim; before it +13.0 and -6.9; r06 +56.6 and +16.8) | r11 |
+| static IR drop per rail | 3% (2.7% in the base, for the ECOs) | 1.41% VDD (9.9 mV), 1.16% VSS (sign-off; r06 3.82% and 3.10%) | r11 |
+| global-route overflow | 0 | 0 (13.73% of resources used) | r11 |
+| M7 reservation | every third track free | 0 wires on the 1,315 reserved tracks | r11 |
+| DRC | kit deck, no class beyond a stock block's | detailed route ends with 0 violations; sign-off's routing, drc and lvs checks pass | r11 |
+| scan | 16 chains shift | 16 of 16 pass on the final netlist | r11 |
+| clock-leaf room for the ECO 2 flops | a leaf within 20 um of each place with room under the cluster size of 20 (specification, ECO provisions) | room 3 to 15 registers on the best leaf of each place, least at the register file's `core_clk` leaf (`eco_room` passes; in r08 the nearest leaves alone held 11 to 22) | r11 |
+| RTL line and branch coverage | 90% | 99.93% lines, 98.99% branches | r11 sign-off |
+| mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 95% | r11 sign-off |
+| `make signoff` from a clean checkout | recorded | `make signoff-base` (the base alone): 2 h 10 min, 38.5 GB peak, detailed route at twelve threads and the other stages at eight, nothing beside it | r11 |
 
-The figures are from runs r08 and r08b (sign-off and the project's checks on
-their final databases, commits d5e769a, cfa539e and eaf0ec2, see the run
-record), as the run column names. The runs are recorded in [runs/README.rst](runs/README.rst).
+The figures are from run r11 (sign-off and the project's checks on its final
+database, commit 9628bf9, see the run record) unless the run column names
+another. The runs are recorded in [runs/README.rst](runs/README.rst).
 
 ## Using it
 
