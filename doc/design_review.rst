@@ -204,8 +204,11 @@ that covers it.
        and 106.4 ps), CRPR 36.2 ps. The worst register hold path at FF
        (+2.1 ps) shares 7 cells, 85.0 and 107.4 ps uncommon, CRPR 21.1 ps.
        Its fault run (no SPEF, a leaf cut off its clock) exits 2 and 1 on
-       the clock-tree stage's database
-     - open for functional paths between the two trees
+       the clock-tree stage's database. Run r11 keeps run r10's tree and
+       passes setup and hold at every corner in sign-off, the paths between
+       the two trees included
+     - covered; no shared trunk, since every path meets and the tree is
+       frozen with the base
    * - R12
      - The 13,859 hold buffers (2.6% of the area) were never broken down.
      - medium
