@@ -97,8 +97,10 @@ that covers it.
      - regs (a cap event in each cycle around the clear, set winning),
        core_reset and cfg_reset on the ECO 2 tree (``eco/eco2``): 12 of 12
        bench runs pass, and mutants with a level clear, a clear that wins, a
-       late pulse and either reset clearing wrongly are each caught
-     - covered on the RTL; the ECO 2 layout is not built
+       late pulse and either reset clearing wrongly are each caught. Run
+       r11's ECO 1 plus 2 layout passes sign-off (SIGNOFF PASS, gate-level
+       bench included) and the four-state check with ``CAP_STATUS`` read
+     - covered
    * - R8
      - Scan and SRAM hold buffers, the tree and repair took 49,500 cells at
        synthesis to 57,000 to 60,000 placed, and an outline at 46% from the

@@ -241,18 +241,43 @@ ECO 1 awaits approval on the customer's data, so both the base and the ECO
 revisions are delivered. All revisions have the same ports. ECO 2 adds the
 per-channel cap flags in ``CAP_STATUS``, which reads 0 in the other two.
 
-Not yet delivered
------------------
+Revisions
+---------
 
-The base layout of run r11 is signed off (SIGNOFF PASS) and frozen. Its
-static drop is 1.41% on VDD and 1.16% on VSS (sign-off), so the block uses
-under half of its 3%. The ECOs are written but not yet signed off, and no
-revision's views are delivered yet. Every view target has been run once, on
-run r07's routed database, which is not the signed-off base. There the timing
-models have a cell area of 38,798.6 um2 and clock-to-output arcs of 500.9 to
-751.7 ps at SS, 386.2 to 565.0 ps at TT and 313.3 to 460.2 ps at FF (at
-2.88 fF), ten outputs that are tied to a constant have no arc, and the pin
-table holds the 1,407 ports of the netlist. OpenSTA alone, reading ``pse.v``,
-``pse_slow.spef`` and ``pse_func.sdc`` with the SS libraries, gives a setup
-slack of +6.6 ps, the figure of that run's sign-off. A figure in these notes is a limit unless a run
+Three revisions are delivered, each signed off (SIGNOFF PASS) in the same
+outline with the same ports and pins. Their views were built by ``make
+views`` from the final databases of run r11, five to six minutes each, and
+the three pin tables are identical. The timing models' areas are 38,171.6,
+38,177.2 and 38,185.5 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - ``REVISION``
+     - contents
+     - cells changed from the base
+   * - base
+     - ``base``
+     - the frozen RTL
+     -
+   * - ECO 1
+     - ``eco1``
+     - prefixes under 3 bytes coded as 0, their bytes left in the suffix
+     - 0.14%
+   * - ECO 1 plus 2
+     - ``eco2``
+     - ECO 1 and the per-channel prefix cap flag in ``CAP_STATUS``
+     - 0.14% and 0.11% over ECO 1
+
+The chip chooses between the base and ECO 1 by the customer's approval of
+ECO 1. Both have the same pins and timing budgets and differ only in the
+encoded stream of short prefixes, so the choice needs no change outside the
+block. ECO 2 is built on ECO 1 and is delivered only with it.
+
+Every revision's static drop is 1.41% on VDD and 1.16% on VSS in sign-off,
+under half of the block's 3%. Setup at SS is +16.4 ps in all three, and
+hold +1.4 to +1.6 ps at FF.
+
+A figure in these notes is a limit unless a run
 or database is named with it.

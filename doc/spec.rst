@@ -1018,11 +1018,10 @@ A leaf's capacitance and slew leave room for hundreds more clock pins, so a
 leaf's room is counted under the tree's cluster size of 20 registers. The
 cluster size is the tree builder's aim, not a limit that it keeps: on run
 r08's layout the nearest ungated leaves to channel 1's counters and to the
-register file held 21 and 22 registers. A new flop therefore joins the
-ungated leaf with the fewest registers among those whose buffer lies within
-20 um of the flop's unit, and the target check ``eco_room`` makes the same
-choice on the final database. The table gives run r11's figures, with the
-distance from the centre of the unit's registers to the leaf buffer.
+register file held 21 and 22 registers. The target check ``eco_room``
+therefore takes, for each unit, the ungated register leaf with the fewest
+registers among those whose buffer lies within 20 um of the centre of the
+unit's registers. The table gives run r11's figures.
 
 .. list-table::
    :header-rows: 1

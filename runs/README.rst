@@ -138,3 +138,23 @@ record says otherwise. Cells are ``placed_cells`` (no fill, decap or tap).
      - 14,483 um2
      - 95,633
      - r11_rebuild.rst
+   * - 11, ECO 1
+     - ECO 1 on run 11's final database, GDS and the whole sign-off (SIGNOFF PASS)
+     - +16.4 ps (sign-off, SS)
+     - 0
+     - +1.6 ps (sign-off, FF)
+     - not run (incremental route)
+     - 0; sign-off's routing, drc and lvs pass
+     - 14,488 um2
+     - 95,683
+     - r11_eco.rst
+   * - 11, ECO 1 plus 2
+     - ECO 2 on ECO 1's final database, GDS and the whole sign-off (SIGNOFF PASS)
+     - +16.4 ps (sign-off, SS)
+     - 0
+     - +1.6 ps (sign-off, FF)
+     - not run (incremental route)
+     - 0; sign-off's routing, drc and lvs pass
+     - 14,497 um2
+     - 95,760
+     - r11_eco.rst

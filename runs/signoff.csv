@@ -16,3 +16,39 @@ pse,short_value_rate,995
 pse,synth_cells,88522
 pse,timed_endpoints,88310
 pse,wire_length_um,719220
+pse-eco1,bench_cycles,1627
+pse-eco1,bench_long_beats_per_kcycle,997
+pse-eco1,bench_packer_width,2
+pse-eco1,bench_short_values_per_kcycle,1990
+pse-eco1,cell_area_um2,14488.5
+pse-eco1,core_area_um2,81669.8
+pse-eco1,die_area_um2,82920.5
+pse-eco1,eco_changed_cells_fraction,0.0014077
+pse-eco1,excepted_endpoints,0
+pse-eco1,exceptions,2
+pse-eco1,hold_slack_ns,0.001552
+pse-eco1,period_ns,0.9375
+pse-eco1,power_mw,204.816
+pse-eco1,setup_slack_ns,0.016414
+pse-eco1,short_value_rate,995
+pse-eco1,synth_cells,88491
+pse-eco1,timed_endpoints,88310
+pse-eco1,wire_length_um,719714
+pse-eco2,bench_cycles,1627
+pse-eco2,bench_long_beats_per_kcycle,997
+pse-eco2,bench_packer_width,2
+pse-eco2,bench_short_values_per_kcycle,1990
+pse-eco2,cell_area_um2,14496.8
+pse-eco2,core_area_um2,81669.8
+pse-eco2,die_area_um2,82920.5
+pse-eco2,eco_changed_cells_fraction,0.001136
+pse-eco2,excepted_endpoints,0
+pse-eco2,exceptions,2
+pse-eco2,hold_slack_ns,0.001599
+pse-eco2,period_ns,0.9375
+pse-eco2,power_mw,204.838
+pse-eco2,setup_slack_ns,0.016414
+pse-eco2,short_value_rate,995
+pse-eco2,synth_cells,88886
+pse-eco2,timed_endpoints,88334
+pse-eco2,wire_length_um,721952

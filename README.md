@@ -41,41 +41,66 @@ specification's RTL freeze section), and its scan netlist fixes the outline
 at 252.56 x 328.32 um (13,368.6 um2 of cells and 24,201.7 um2 of macros at
 46%).
 
-The two ECOs are written as patches with their bench cases. Both ECO trees
-pass the design, bench, coverage, mutant and four-state checks
-([runs/eco_function.rst](runs/eco_function.rst)). Neither ECO is yet routed
-or signed off on the frozen base, and no hand-off views of any revision are
-built from a signed-off database yet.
+**Both ECOs are signed off on the frozen base.** ECO 1 (short prefixes
+coded as 0) and ECO 1 plus 2 (the per-channel prefix cap flag) ran as
+scripted stages on run r11's routed database in the same clone, updated to
+commit dfcd515, whose flow is the same. Each gives SIGNOFF PASS with its
+frozen check (ports, pins, pin order, outline and clock tree unchanged) and
+changes 0.14% and 0.11% of the cells against 2%
+([runs/r11_eco.rst](runs/r11_eco.rst)). Both ECO trees pass the design,
+bench, coverage, mutant and four-state checks
+([runs/eco_function.rst](runs/eco_function.rst)). `make views` built the
+hand-off views of all three revisions from these final databases.
+
+Still open: the three sign-off targets ran as three commands with that
+update between them, not yet as one `make signoff` from a clean checkout of
+one commit (about four hours on this machine). The ECO patch hangs a new
+flop on the emptiest leaf by register count, and in ECO 2 those were leaves
+that clock only clock-gate clones, which sign-off accepts but `eco_room`
+does not measure (listed in the ECO record). ECO 1 leaves the `cfg_clk`
+register mean 10.7 ps before `core_clk`'s at FF, 0.7 ps beyond the trim's
+aim, with hold met.
 
 ## Targets and results
 
-| target | specification | measured | run |
-|---|---|---|---|
-| setup at SS, 0.9375 ns, OCV and uncertainty | no violation | +16.4 ps (sign-off) | r11 |
-| slew at SS, TT and FF | 0.32 ns | 0.2806, 0.2582 and 0.2597 ns, none over (sign-off; r10 0.342 ns at FF on one net, before the slew split) | r11 |
-| hold at SS, TT and FF | no violation | +11.5, +8.9 and +1.4 ps (sign-off) | r11 |
-| setup WNS after placement (slow corner, OCV, uncertainty) | -47 ps or better | -46.8 ps (TNS -73.0 ps) | r08 |
-| long-value rate | 990 beats per 1,000 cycles | 997 | bench `workload` |
-| short-value rate per unit of packer width | 990 values per 1,000 cycles | 995 (1,990 at width 2) | bench `workload` |
-| cells (`placed_cells`) | first estimate about 50,000 placed; corrected plan 88,500 at synthesis and 97,000 to 106,000 placed | 88,522 at synthesis, 95,633 placed after routing (miss against the first estimate and under the corrected plan, in signoff/pending) | r11 |
-| utilization | 46% of the scan netlist | 46.00% frozen, 47.77% routed | r11 |
-| aspect ratio | 1.3 | 1.300 (252.56 x 328.32 um) | r06 |
-| SLVT share | 32% or less | 6.07% | r11 |
-| port registers from their clock's mean | within 5% of the period | worst +31.9 ps, none beyond 5% (extracted); sign-off clocks check passes | r11 |
-| `cfg_clk` register mean against `core_clk`'s | within 10 ps at SS and FF | +5.7 ps at SS, -9.2 ps at FF (extracted, after the trim; before it +13.0 and -6.9; r06 +56.6 and +16.8) | r11 |
-| static IR drop per rail | 3% (2.7% in the base, for the ECOs) | 1.41% VDD (9.9 mV), 1.16% VSS (sign-off; r06 3.82% and 3.10%) | r11 |
-| global-route overflow | 0 | 0 (13.73% of resources used) | r11 |
-| M7 reservation | every third track free | 0 wires on the 1,315 reserved tracks | r11 |
-| DRC | kit deck, no class beyond a stock block's | detailed route ends with 0 violations; sign-off's routing, drc and lvs checks pass | r11 |
-| scan | 16 chains shift | 16 of 16 pass on the final netlist | r11 |
-| clock-leaf room for the ECO 2 flops | a leaf within 20 um of each place with room under the cluster size of 20 (specification, ECO provisions) | room 3 to 15 registers on the best leaf of each place, least at the register file's `core_clk` leaf (`eco_room` passes; in r08 the nearest leaves alone held 11 to 22) | r11 |
-| RTL line and branch coverage | 90% | 99.93% lines, 98.99% branches | r11 sign-off |
-| mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 95% | r11 sign-off |
-| `make signoff` from a clean checkout | recorded | `make signoff-base` (the base alone): 2 h 10 min, 38.5 GB peak, detailed route at twelve threads and the other stages at eight, nothing beside it | r11 |
+Every figure is from run r11 (sign-off and the project's checks on each
+revision's final database) unless the row names another run. The base was
+built from commit 9628bf9 and the ECOs from dfcd515, whose flow is the same
+([runs/r11_rebuild.rst](runs/r11_rebuild.rst),
+[runs/r11_eco.rst](runs/r11_eco.rst)).
 
-The figures are from run r11 (sign-off and the project's checks on its final
-database, commit 9628bf9, see the run record) unless the run column names
-another. The runs are recorded in [runs/README.rst](runs/README.rst).
+| target | specification | base | ECO 1 | ECO 1 plus 2 |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | PASS, 27 checks | PASS, 28 checks | PASS, 28 checks |
+| setup at SS, 0.9375 ns, OCV and uncertainty | no violation | +16.4 ps | +16.4 ps | +16.4 ps |
+| hold at SS, TT and FF | no violation | +11.5, +8.9, +1.4 ps | +11.5, +9.1, +1.6 ps | +11.5, +9.0, +1.6 ps |
+| slew at SS, TT and FF | 0.32 ns | 0.2806, 0.2582, 0.2597 ns (r10: 0.342 ns at FF on one net, before the slew split) | 0.2806 ns at SS | 0.2806 ns at SS |
+| static IR drop per rail | 3% (2.7% in the base, for the ECOs) | 1.41% VDD (9.9 mV), 1.16% VSS (r06: 3.82%, 3.10%) | 1.41%, 1.16% | 1.41%, 1.16% |
+| cells added or moved by an ECO | 2% of the base's instances | | 0.14% (135 added, 85 removed, 0 moved) | 0.11% (109 added, 32 removed, 0 moved) |
+| frozen ports, pins, pin order, outline, clock tree | no change | | no change | no change |
+| scan | 16 chains shift | 16 of 16 | 16 of 16, lengths unchanged | 16 of 16, chains 0, 14 and 15 one to three flops longer |
+| four-state check | no control output unknown after reset | pass | pass | pass, `CAP_STATUS` read |
+| long-value rate | 990 beats per 1,000 cycles | 997 | 997 | 997 |
+| short-value rate per unit of packer width | 990 values per 1,000 cycles | 995 (1,990 at width 2) | 995 | 995 |
+| cells (`placed_cells`) | first estimate about 50,000 placed; corrected plan 88,500 at synthesis and 97,000 to 106,000 placed | 88,522 synthesized, 95,633 placed (miss against the first estimate, in signoff/pending) | 88,491, 95,683 | 88,886, 95,760 |
+| utilization | 46% of the scan netlist | 46.00% frozen, 47.77% routed | 47.77% | 47.78% |
+| SLVT share | 32% or less | 6.07% | 6.08% | 6.09% |
+| port registers from their clock's mean | within 5% of the period | worst +31.9 ps | +32.0 ps | +31.8 ps |
+| `cfg_clk` register mean against `core_clk`'s | within 10 ps at SS and FF (the routing stage's trim) | +5.7, -9.2 ps (before the trim +13.0, -6.9; r06 +56.6, +16.8) | +3.7, -10.7 ps (not trimmed in an ECO) | +5.2, -9.4 ps |
+| prefix-to-mask setup slack at SS | 50 ps, kept for ECO 1 | 252.8 ps (channel 0 268.6 ps) | changed by ECO 1, not a target | |
+| clock-leaf room for the ECO 2 flops | a leaf within 20 um of each place with room under the cluster size of 20 | room 3 to 15 registers, least at the register file's `core_clk` leaf | pass | pass |
+| global-route overflow | 0 | 0 (13.73% used) | incremental route | incremental route |
+| M7 reservation | every third track free | 0 wires on the 1,315 reserved tracks | 0 | 0 |
+| DRC, LVS, routing | kit deck, no class beyond a stock block's | pass | pass | pass |
+| RTL line and branch coverage | 90% | 99.93%, 98.99% | 99.93%, 99.02% | 99.93%, 99.03% |
+| mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 95% | 96.7%, 95% | 96.7%, 95% |
+| setup WNS after placement (slow corner, OCV, uncertainty) | -47 ps or better | -46.8 ps (TNS -73.0 ps, run r08) | | |
+| aspect ratio | 1.3 | 1.300 (252.56 x 328.32 um) | frozen | frozen |
+| wall time and peak memory | recorded | 2 h 10 min, 38.5 GB (`make signoff-base`) | 57.4 min, 37.3 GB (`make signoff-eco1`) | 59.1 min, 37.2 GB (`make signoff-eco2`) |
+
+The runs are recorded in [runs/README.rst](runs/README.rst), and
+`runs/signoff.csv` holds the figures that sign-off recorded for each
+revision.
 
 ## Using it
 
