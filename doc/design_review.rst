@@ -296,8 +296,9 @@ that covers it.
      - ``.ci/run`` from a clean clone with an empty HOME: 27.1 and 22.0
        minutes on commit 04b3cd7 with the new target, 23.8 on c33e3a8 and
        21.7 on e654b28, every check passing; 19 minutes on a55a1db beside
-       the clock-tree stage and global route of run r10
-     - covered, 19 minutes on the latest run
+       the clock-tree stage and global route of run r10; 9.9 minutes on
+       704d9f6 on a faster machine, beside an ECO's synthesis and patch
+     - covered, 9.9 minutes on the latest run
    * - R17
      - The timing ECO's detailed route was killed for memory beside a
        sign-off run. A detailed route of the block takes about 36 GB of the

@@ -126,7 +126,8 @@ clone with an empty HOME it took 27.1 and 22.0 minutes on commit 04b3cd7 with
 this target, 23.8 minutes on commit c33e3a8, 21.7 minutes on commit
 e654b28 and 19 minutes on commit a55a1db, each beside other jobs (a global
 route or a sign-off run beside the two before last, the clock tree and global
-route of run r10 beside the last). Global placement takes 10 to 15 of them.
+route of run r10 beside the last). On the faster machine of run r11, `.ci/run`
+took 9.9 minutes on commit 704d9f6, beside ECO 2's synthesis and patch.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make final` (the flow stages, eight threads each, the detailed
