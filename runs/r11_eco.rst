@@ -73,8 +73,15 @@ Weaknesses
   than the register leaves around them, a likely cause of the hold that 22
   delay cells mend on the ECO's endpoints (not measured apart). Sign-off passes with them, but the
   choice is not the one that ``eco_room`` measures, which counts register
-  leaves only and starts from the centre of each unit's registers. The patch
-  should leave out leaves without registers.
+  leaves only and starts from the centre of each unit's registers. A trial
+  of ECO 2 in the same clone with leaves without registers left out of the
+  choice (run 11b, not on the main line) put channel 0's two flops and
+  channel 1's clear register on register leaves (8 to 16 registers before),
+  but channel 1's flag and both register-file clear bits found no register
+  leaf within 20 um, fell back to the nearest sink's leaf and again landed
+  on gate leaves, and its hold repair took 29 delay cells instead of 22.
+  The fix therefore also needs the fallback to take the nearest register
+  leaf, and stays open.
 * ECO 1 moves the extracted ``cfg_clk`` register mean to 10.7 ps before
   ``core_clk``'s at FF, 0.7 ps beyond the 10 ps that the routing stage trims
   the base to. The clock tree is unchanged (sign-off's frozen check), so the
