@@ -272,6 +272,10 @@ ECO_LIBERTY = $(foreach group,AO INVBUF OA SIMPLE SEQ, \
 # incremental global route of their own stage, so those two targets are the base's alone.
 ECO_TARGETS = outline,slvt,port_clock,eco_room,m7_tracks,pins,routing_layers
 
+# leaves for new flops: empty for the fewest registers within 20 um, register to leave out the
+# leaves that clock only clock-gate clones (make signoff-eco2 ECO_LEAF_CHOICE=register)
+ECO_LEAF_CHOICE ?=
+
 # ECO name, the variant it starts from
 define functional_eco
 .PHONY: $(1) $(1)-synth $(1)-patch $(1)-route $(1)-design $(1)-scan-shift $(1)-xcheck signoff-$(1)
@@ -288,7 +292,7 @@ $(1)-patch: $(1)-synth $(VARIANTS)/$(2)/6_final.odb
 	$$(ECO_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/eco_patch.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco_patch ECO_INPUT_ODB=$$(CURDIR)/$(VARIANTS)/$(2)/6_final.odb \
 	  ECO_INPUT_SDC=$$(CURDIR)/$(VARIANTS)/$(2)/6_final.sdc ECO_PATCH=$$(CURDIR)/$(VARIANTS)/$(1)/6_0_eco_patch.tcl \
-	  ECO_SETUP_MARGIN=$$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN)
+	  ECO_SETUP_MARGIN=$$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN) ECO_LEAF_CHOICE=$$(ECO_LEAF_CHOICE)
 	$$(PYTHON) flow/scripts/eco_cones.py chains --chains $(VARIANTS)/$(2)/scan_chains.json \
 	  --edits $(VARIANTS)/$(1)/6_0_eco_chains.txt --out $(VARIANTS)/$(1)/scan_chains.json
 

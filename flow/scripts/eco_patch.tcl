@@ -581,27 +581,41 @@ foreach entry $registers {
   lassign [nearest_sink $inst $leaves CLK] sink gap
   set leaf [expr {$sink eq "" ? $source : [$sink getNet]}]
 
-  # The leaf with the fewest registers within the leaf radius takes the new flop, the same
-  # choice as the eco_room target check, so that no leaf goes over the cluster size. Without
-  # one in reach the nearest sink's leaf takes it.
+  # The leaf with the fewest registers within the leaf radius takes the new flop, so that no
+  # leaf goes over the cluster size. Without one in reach the nearest sink's leaf takes it. With
+  # ECO_LEAF_CHOICE at register, leaves that clock only clock-gate clones are left out, as
+  # eco_room leaves them out, and the nearest register leaf is taken when none is in reach.
+  set register_only [expr {[env_var_exists_and_non_empty ECO_LEAF_CHOICE] && $::env(ECO_LEAF_CHOICE) eq "register"}]
   set best_count ""
+  set nearest_leaf ""
   foreach candidate $leaves {
     set driver [driver_of $candidate]
     if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
       continue
     }
+    set count [leaf_registers $candidate]
+    if {$register_only && $count == 0} {
+      continue
+    }
     set reach [distance [centre $inst] [centre [$driver getInst]]]
+    if {$nearest_leaf eq "" || $reach < $nearest_reach} {
+      set nearest_leaf $candidate
+      set nearest_reach $reach
+    }
     if {$reach > $leaf_radius * $dbu} {
       continue
     }
-    set count [leaf_registers $candidate]
     if {$best_count eq "" || $count < $best_count || ($count == $best_count && $reach < $best_reach)} {
       set leaf $candidate
       set best_count $count
       set best_reach $reach
     }
   }
-  if {$best_count eq ""} {
+  if {$best_count eq "" && $register_only && $nearest_leaf ne ""} {
+    set leaf $nearest_leaf
+    utl::warn FLW 998 [format "%s: no register leaf within %.0f um, the nearest, %.1f um away, taken" \
+      [$inst getName] $leaf_radius [expr {$nearest_reach / double($dbu)}]]
+  } elseif {$best_count eq ""} {
     utl::warn FLW 998 "[$inst getName]: no ungated leaf within $leaf_radius um, nearest sink's leaf taken"
   }
   set fanout [llength [$leaf getITerms]]
