@@ -74,14 +74,15 @@ Weaknesses
   delay cells mend on the ECO's endpoints (not measured apart). Sign-off passes with them, but the
   choice is not the one that ``eco_room`` measures, which counts register
   leaves only and starts from the centre of each unit's registers. A trial
-  of ECO 2 in the same clone with leaves without registers left out of the
-  choice (run 11b, not on the main line) put channel 0's two flops and
-  channel 1's clear register on register leaves (8 to 16 registers before),
-  but channel 1's flag and both register-file clear bits found no register
-  leaf within 20 um, fell back to the nearest sink's leaf and again landed
-  on gate leaves, and its hold repair took 29 delay cells instead of 22.
-  The fix therefore also needs the fallback to take the nearest register
-  leaf, and stays open.
+  of ECO 2 in the same clone with ``ECO_LEAF_CHOICE=register`` (run 11c),
+  which leaves such leaves out and takes the nearest register leaf where
+  none lies within 20 um, put all six flops on register leaves (7 to 16
+  registers before), four of them beyond 20 um (23.2 and 25.1 um for
+  channel 1's flops, 35.9 and 44.5 um for the register file's clear bits).
+  Its hold repair took 28 delay cells instead of 22, so the gate leaves are
+  not shown to cost hold. The delivered ECO 2 keeps the default choice.
+  Its sign-off was still running when this record was written.
+
 * ECO 1 moves the extracted ``cfg_clk`` register mean to 10.7 ps before
   ``core_clk``'s at FF, 0.7 ps beyond the 10 ps that the routing stage trims
   the base to. The clock tree is unchanged (sign-off's frozen check), so the

@@ -57,7 +57,9 @@ update between them, not yet as one `make signoff` from a clean checkout of
 one commit (about four hours on this machine). The ECO patch hangs a new
 flop on the emptiest leaf by register count, and in ECO 2 those were leaves
 that clock only clock-gate clones, which sign-off accepts but `eco_room`
-does not measure (listed in the ECO record). ECO 1 leaves the `cfg_clk`
+does not measure. `ECO_LEAF_CHOICE=register` takes register leaves instead,
+and its trial needed more hold delay cells, so the default stands (ECO
+record). ECO 1 leaves the `cfg_clk`
 register mean 10.7 ps before `core_clk`'s at FF, 0.7 ps beyond the trim's
 aim, with hold met.
 
