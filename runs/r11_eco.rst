@@ -81,7 +81,10 @@ Weaknesses
   channel 1's flops, 35.9 and 44.5 um for the register file's clear bits).
   Its hold repair took 28 delay cells instead of 22, so the gate leaves are
   not shown to cost hold. The delivered ECO 2 keeps the default choice.
-  Its sign-off was still running when this record was written.
+  It also gives ``SIGNOFF PASS pse-eco2`` (115 cells added, 32 removed,
+  0.12%; setup +16.4 ps, hold +1.5 ps at FF) and passes the scan shift and
+  the four-state check, in 63.4 minutes. Its figures are not the ones in
+  ``runs/signoff.csv``, which holds the delivered ECO 2.
 
 * ECO 1 moves the extracted ``cfg_clk`` register mean to 10.7 ps before
   ``core_clk``'s at FF, 0.7 ps beyond the 10 ps that the routing stage trims
