@@ -279,5 +279,14 @@ Every revision's static drop is 1.41% on VDD and 1.16% on VSS in sign-off,
 under half of the block's 3%. Setup at SS is +16.4 ps in all three, and
 hold +1.4 to +1.6 ps at FF.
 
+That hold margin at FF is small. It holds for the block timed alone with its
+own constraints and extracted parasitics, one corner at a time. A chip-level
+analysis that times the block flat, with the chip's own clock arrival at
+``core_clk`` and ``cfg_clk`` and the chip's wires on the port nets, can read
+hold inside the block a few picoseconds worse than that. No such flat
+analysis has been run on this block. Integration should time the block flat
+at FF once the chip's clock is built, and keep the skew between the block's
+two clock pins within the 20 ps stated above.
+
 A figure in these notes is a limit unless a run
 or database is named with it.
