@@ -158,3 +158,43 @@ record says otherwise. Cells are ``placed_cells`` (no fill, decap or tap).
      - 14,497 um2
      - 95,760
      - r11_eco.rst
+   * - 12
+     - ``make signoff`` from a clean checkout of 6288d96, stopped by a machine restart during ECO 1's sign-off; its base final database equals run 11's bit for bit and its base sign-off passes (27 checks)
+     - +16.4 ps (sign-off, SS)
+     - 0
+     - +1.4 ps (sign-off, FF)
+     - 0
+     - 0; sign-off's routing, drc and lvs pass
+     - 14,483 um2
+     - 95,633
+     - r13_release.rst
+   * - 13
+     - ``make signoff`` of all three revisions from a clean checkout of 9519b16 (release 1.0); the base equals run 11's bit for bit and passes sign-off, also with ``--release``
+     - +16.4 ps (sign-off, SS)
+     - 0
+     - +1.4 ps (sign-off, FF)
+     - 0
+     - 0; sign-off's routing, drc and lvs pass
+     - 14,483 um2
+     - 95,633
+     - r13_release.rst
+   * - 13, ECO 1
+     - ECO 1 on the base's final database in the same ``make signoff``; its sign-off there was killed out of memory beside a second sign-off, and ``make signoff-eco1`` on the same database then gave SIGNOFF PASS
+     - +16.4 ps (sign-off, SS)
+     - 0
+     - +1.6 ps (sign-off, FF)
+     - not run (incremental route)
+     - 0; sign-off's routing, drc and lvs pass
+     - 14,488 um2
+     - 95,683
+     - r13_release.rst
+   * - 13, ECO 1 plus 2
+     - ECO 2 on ECO 1's final database in the same ``make signoff`` (SIGNOFF PASS)
+     - +16.4 ps (sign-off, SS)
+     - 0
+     - +1.6 ps (sign-off, FF)
+     - not run (incremental route)
+     - 0; sign-off's routing, drc and lvs pass
+     - 14,497 um2
+     - 95,760
+     - r13_release.rst

@@ -9,7 +9,7 @@ and suffix lengths, and returns the encoded page on a 256-bit AXI4-Stream with
 a 64-bit size descriptor. A 32-bit AXI4-Lite port on `cfg_clk` (533 MHz) holds
 the limits, enables and counters. Each channel has ten SRAM macros, 20 in all.
 
-<img src="runs/r11_final.png" width="300" alt="final layout of run r11: macros outlined in blue with their pin edges in red, flops green, logic grey, buffers yellow, scan chains white, pins magenta">
+<img src="runs/r11_final.png" width="300" alt="final layout of the base, run r11 (run r13 rebuilt the same database): macros outlined in blue with their pin edges in red, flops green, logic grey, buffers yellow, scan chains white, pins magenta">
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), integration notes in
@@ -18,62 +18,76 @@ are in [doc/interface.rst](doc/interface.rst), integration notes in
 
 ## Status
 
-**The base is signed off and frozen.** Run r11 rebuilt it from a clean
-checkout of commit 9628bf9 with `make signoff-base SIGNOFF_FLAGS=--record`
-and gave `SIGNOFF PASS pse: 27 passed; not applicable: lock, frozen, antenna,
-rebuilt, levels, faults, record` (the lock is not applicable in the clone;
-`signoff lock` in the checkout passes). Setup is +16.4 ps at SS, hold +11.5,
-+8.9 and +1.4 ps at SS, TT and FF, the worst slew 0.2806 ns against 0.32,
-and the static drop 1.41% on VDD and 1.16% on VSS. The project's own checks,
-the scan shift (16 of 16 chains), the four-state check and the SRAM clock
-report pass on its final database. The run took 2 hours 10 minutes and
-38.5 GB at most (record in [runs/r11_rebuild.rst](runs/r11_rebuild.rst)).
-Its floorplan, pins, macros, power grid and clock tree are frozen for the
-ECOs, as the specification's ECO provisions section states.
+**Release 1.0: the base, ECO 1 and ECO 1 plus 2 are signed off**, each with
+SIGNOFF PASS in the frozen outline, and their hand-off views are built.
+Their layouts are those that run r13 built with one `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of commit 9519b16, with an
+empty HOME; the commits after it change documents and records only. That
+command took 3 hours 49 minutes and 38.3 GB at most
+([runs/r13_release.rst](runs/r13_release.rst)).
+
+In that one command the base gave `SIGNOFF PASS pse: 27 passed` and ECO 1
+plus 2 `SIGNOFF PASS pse-eco2: 28 passed`, and the project's own checks
+(targets, scan shift, four-state check, SRAM clock report) passed on all
+three revisions. **ECO 1's sign-off in it did not finish**: the kernel
+killed it out of memory while a second sign-off, the base's `--release` run,
+ran beside it. `make signoff-eco1` in the same clone, on the same final
+database and with nothing beside it, then gave `SIGNOFF PASS pse-eco1: 28
+passed`. So `make signoff` has not yet passed as one command, and on this
+machine it must run one sign-off at a time. The base also passes with
+`--release` (28 passed, the record check comparing `runs/signoff.csv`), ECO
+1 and ECO 1 plus 2 each give `SIGNOFF PASS` with 29 checks under
+`--release`.
+
+The base repeats run r11, which froze it, to the bit: its final database
+has the same SHA-256 in runs r11, r12 and r13, on two machines. Setup is
++16.4 ps at SS, hold +11.5, +8.9 and +1.4 ps at SS, TT and FF, the worst
+slew 0.2806 ns against 0.32, and the static drop 1.41% on VDD and 1.16% on
+VSS. Its floorplan, pins, macros, power grid and clock tree are frozen for
+the ECOs, as the specification's ECO provisions section states. The RTL is
+**frozen** (unchanged since commit 59a28d9, see the specification's RTL
+freeze section), and its scan netlist fixes the outline at 252.56 x
+328.32 um (13,368.6 um2 of cells and 24,201.7 um2 of macros at 46%).
+
+ECO 1 (short prefixes coded as 0) and ECO 1 plus 2 (the per-channel prefix
+cap flag) are scripted stages on the base's routed database. Each passes its
+frozen check (ports, pins, pin order, outline and clock tree unchanged) and
+changes 0.14% and 0.11% of the cells against 2%. Both ECO trees pass the
+design, bench, coverage, mutant and four-state checks
+([runs/eco_function.rst](runs/eco_function.rst)). ECO 1 waits for the
+customer's approval, so the base and ECO 1 both ship
+([doc/integration.rst](doc/integration.rst) says how to choose).
+
+Still open: one `make signoff` passing as a whole (above). The ECO patch
+hangs a new flop on the emptiest leaf by register count, and in ECO 2 those
+were leaves that clock only clock-gate clones, which sign-off accepts but
+`eco_room` does not measure; `ECO_LEAF_CHOICE=register` takes register
+leaves instead, and its trial also passes sign-off with more hold delay
+cells, so the default stands ([runs/r11_eco.rst](runs/r11_eco.rst)). ECO 1
+leaves the `cfg_clk` register mean 10.7 ps before `core_clk`'s at FF, 0.7 ps
+beyond the trim's aim, with hold met. Hold at FF is +1.4 to +1.6 ps for the
+block timed alone; no flat analysis with the chip's clock has run. The cell
+count stays a pending row against the specification's first estimate
+(`signoff/pending`).
 
 Run r10, the same flow without the slew split, failed sign-off on the slew
 of one 105-pin net (0.342 ns at FF). The routing stage now splits every net
 whose extracted slew comes within 10% of the limit, and routes only the
 changed nets again ([runs/r10_rebuild.rst](runs/r10_rebuild.rst)).
 
-The RTL is **frozen** (unchanged since commit 59a28d9, see the
-specification's RTL freeze section), and its scan netlist fixes the outline
-at 252.56 x 328.32 um (13,368.6 um2 of cells and 24,201.7 um2 of macros at
-46%).
-
-**Both ECOs are signed off on the frozen base.** ECO 1 (short prefixes
-coded as 0) and ECO 1 plus 2 (the per-channel prefix cap flag) ran as
-scripted stages on run r11's routed database in the same clone, updated to
-commit dfcd515, whose flow is the same. Each gives SIGNOFF PASS with its
-frozen check (ports, pins, pin order, outline and clock tree unchanged) and
-changes 0.14% and 0.11% of the cells against 2%
-([runs/r11_eco.rst](runs/r11_eco.rst)). Both ECO trees pass the design,
-bench, coverage, mutant and four-state checks
-([runs/eco_function.rst](runs/eco_function.rst)). `make views` built the
-hand-off views of all three revisions from these final databases.
-
-Still open: the three sign-off targets ran as three commands with that
-update between them, not yet as one `make signoff` from a clean checkout of
-one commit (about four hours on this machine). The ECO patch hangs a new
-flop on the emptiest leaf by register count, and in ECO 2 those were leaves
-that clock only clock-gate clones, which sign-off accepts but `eco_room`
-does not measure. `ECO_LEAF_CHOICE=register` takes register leaves instead,
-and its trial needed more hold delay cells, so the default stands (ECO
-record). ECO 1 leaves the `cfg_clk`
-register mean 10.7 ps before `core_clk`'s at FF, 0.7 ps beyond the trim's
-aim, with hold met.
-
 ## Targets and results
 
-Every figure is from run r11 (sign-off and the project's checks on each
-revision's final database) unless the row names another run. The base was
-built from commit 9628bf9 and the ECOs from dfcd515, whose flow is the same
-([runs/r11_rebuild.rst](runs/r11_rebuild.rst),
+Every figure is from run r13 (sign-off and the project's checks on each
+revision's final database, built by one `make signoff` from commit 9519b16)
+unless the row names another run; ECO 1's sign-off figures are from its
+second sign-off in the same clone. Run r11 built the same databases and gave
+the same figures ([runs/r13_release.rst](runs/r13_release.rst),
+[runs/r11_rebuild.rst](runs/r11_rebuild.rst),
 [runs/r11_eco.rst](runs/r11_eco.rst)).
 
 | target | specification | base | ECO 1 | ECO 1 plus 2 |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS, 27 checks | PASS, 28 checks | PASS, 28 checks |
+| sign-off | SIGNOFF PASS | PASS, 27 checks (28 with `--release`) | PASS, 28 checks (killed out of memory inside `make signoff`, passed in `make signoff-eco1` after it) | PASS, 28 checks |
 | setup at SS, 0.9375 ns, OCV and uncertainty | no violation | +16.4 ps | +16.4 ps | +16.4 ps |
 | hold at SS, TT and FF | no violation | +11.5, +8.9, +1.4 ps | +11.5, +9.1, +1.6 ps | +11.5, +9.0, +1.6 ps |
 | slew at SS, TT and FF | 0.32 ns | 0.2806, 0.2582, 0.2597 ns (r10: 0.342 ns at FF on one net, before the slew split) | 0.2806 ns at SS | 0.2806 ns at SS |
@@ -98,7 +112,7 @@ built from commit 9628bf9 and the ECOs from dfcd515, whose flow is the same
 | mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 95% | 96.7%, 95% | 96.7%, 95% |
 | setup WNS after placement (slow corner, OCV, uncertainty) | -47 ps or better | -46.8 ps (TNS -73.0 ps, run r08) | | |
 | aspect ratio | 1.3 | 1.300 (252.56 x 328.32 um) | frozen | frozen |
-| wall time and peak memory | recorded | 2 h 10 min, 38.5 GB (`make signoff-base`) | 57.4 min, 37.3 GB (`make signoff-eco1`) | 59.1 min, 37.2 GB (`make signoff-eco2`) |
+| wall time and peak memory | recorded | 3 h 49 min, 38.3 GB for all three in one `make signoff` (r13); ECO 1's second sign-off 24.7 min, 18.8 GB | | |
 
 The runs are recorded in [runs/README.rst](runs/README.rst), and
 `runs/signoff.csv` holds the figures that sign-off recorded for each
@@ -151,7 +165,9 @@ a signed-off result). The functional ECOs are
 patches in `eco/`: `make eco1-tree` and `make eco2-tree` build the patched
 copies of the checkout, `make eco1` and `make eco2` carry them into the
 routed database, and `make signoff-eco1` and `make signoff-eco2` sign them
-off (run so far up to the incremental global route, on run r06's layout).
+off. A sign-off run needs up to 15 GB and a detailed route about 37 GB, so
+on a 47 GB machine run one sign-off at a time and none beside a detailed
+route.
 
 ## Layout of the repository
 
