@@ -165,7 +165,7 @@ a signed-off result). The functional ECOs are
 patches in `eco/`: `make eco1-tree` and `make eco2-tree` build the patched
 copies of the checkout, `make eco1` and `make eco2` carry them into the
 routed database, and `make signoff-eco1` and `make signoff-eco2` sign them
-off. A sign-off run needs up to 15 GB and a detailed route about 37 GB, so
+off. A sign-off run needs up to 19 GB and a detailed route about 37 GB, so
 on a 47 GB machine run one sign-off at a time and none beside a detailed
 route.
 
