@@ -1001,7 +1001,7 @@ The base is frozen as run r11 built it from commit 9628bf9 (``make
 signoff-base``, SIGNOFF PASS). Its floorplan, pins, macros, power grid and
 clock tree stay as they are in both ECOs, and each ECO starts from that run's
 final database. ``make signoff`` from a clean checkout rebuilds that database
-to the bit (run r13), and then the two ECOs on it.
+to the bit (runs r13 and r14), and then the two ECOs on it.
 
 Run r11's final database was measured for both (``scripts/check_targets.py``
 with sign-off's extracted parasitics). The C2 to M0 path group keeps 268.6 ps

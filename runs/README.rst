@@ -3,7 +3,9 @@ Runs
 
 One row per run that decided something. Slack is at the slow corner for
 setup and the fast corner for hold, from the flow's own reports unless the
-record says otherwise. Cells are ``placed_cells`` (no fill, decap or tap).
+record says otherwise. Cells are placed standard cells without fill, decap or
+tap. From run 11 on, this column also leaves out the 268 tie cells that
+sign-off's ``placed_cells`` counts (95,901 for the base in run 14).
 
 .. list-table::
    :header-rows: 1
@@ -198,3 +200,33 @@ record says otherwise. Cells are ``placed_cells`` (no fill, decap or tap).
      - 14,497 um2
      - 95,760
      - r13_release.rst
+   * - 14
+     - ``make signoff`` of all three revisions from a clean checkout of cb6d2e2, nothing beside it: exit status 0 in 3 h 35 min, 38.3 GB; the base equals run 11's bit for bit and passes sign-off (27 checks)
+     - +16.4 ps (sign-off, SS)
+     - 0
+     - +1.4 ps (sign-off, FF)
+     - 0
+     - 0; sign-off's routing, drc and lvs pass
+     - 14,483 um2
+     - 95,633
+     - r14_release.rst
+   * - 14, ECO 1
+     - ECO 1 on the base's final database in the same ``make signoff``, equal to run 13's bit for bit (SIGNOFF PASS, 28 checks)
+     - +16.4 ps (sign-off, SS)
+     - 0
+     - +1.6 ps (sign-off, FF)
+     - not run (incremental route)
+     - 0; sign-off's routing, drc and lvs pass
+     - 14,488 um2
+     - 95,683
+     - r14_release.rst
+   * - 14, ECO 1 plus 2
+     - ECO 2 on ECO 1's final database in the same ``make signoff``, equal to run 13's bit for bit (SIGNOFF PASS, 28 checks)
+     - +16.4 ps (sign-off, SS)
+     - 0
+     - +1.6 ps (sign-off, FF)
+     - not run (incremental route)
+     - 0; sign-off's routing, drc and lvs pass
+     - 14,497 um2
+     - 95,760
+     - r14_release.rst

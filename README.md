@@ -9,7 +9,7 @@ and suffix lengths, and returns the encoded page on a 256-bit AXI4-Stream with
 a 64-bit size descriptor. A 32-bit AXI4-Lite port on `cfg_clk` (533 MHz) holds
 the limits, enables and counters. Each channel has ten SRAM macros, 20 in all.
 
-<img src="runs/r11_final.png" width="300" alt="final layout of the base, run r11 (run r13 rebuilt the same database): macros outlined in blue with their pin edges in red, flops green, logic grey, buffers yellow, scan chains white, pins magenta">
+<img src="runs/r11_final.png" width="300" alt="final layout of the base, run r11 (runs r13 and r14 rebuilt the same database): macros outlined in blue with their pin edges in red, flops green, logic grey, buffers yellow, scan chains white, pins magenta">
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), integration notes in
@@ -20,27 +20,23 @@ are in [doc/interface.rst](doc/interface.rst), integration notes in
 
 **Release 1.0: the base, ECO 1 and ECO 1 plus 2 are signed off**, each with
 SIGNOFF PASS in the frozen outline, and their hand-off views are built.
-Their layouts are those that run r13 built with one `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of commit 9519b16, with an
-empty HOME; the commits after it change documents and records only. That
-command took 3 hours 49 minutes and 38.3 GB at most
-([runs/r13_release.rst](runs/r13_release.rst)).
-
-In that one command the base gave `SIGNOFF PASS pse: 27 passed` and ECO 1
-plus 2 `SIGNOFF PASS pse-eco2: 28 passed`, and the project's own checks
-(targets, scan shift, four-state check, SRAM clock report) passed on all
-three revisions. **ECO 1's sign-off in it did not finish**: the kernel
-killed it out of memory while a second sign-off, the base's `--release` run,
-ran beside it. `make signoff-eco1` in the same clone, on the same final
-database and with nothing beside it, then gave `SIGNOFF PASS pse-eco1: 28
-passed`. So `make signoff` has not yet passed as one command, and on this
-machine it must run one sign-off at a time. The base also passes with
-`--release` (28 passed, the record check comparing `runs/signoff.csv`), ECO
-1 and ECO 1 plus 2 each give `SIGNOFF PASS` with 29 checks under
-`--release`.
+Run r14, one `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of
+commit cb6d2e2 with an empty HOME and nothing beside it, built all three
+revisions and ended with exit status 0 in 3 hours 35 minutes, at 38.3 GB at
+most ([runs/r14_release.rst](runs/r14_release.rst)): `SIGNOFF PASS pse: 27
+passed`, `SIGNOFF PASS pse-eco1: 28 passed` and `SIGNOFF PASS pse-eco2: 28
+passed`, and the project's own checks (targets, scan shift, four-state
+check, SRAM clock report) pass on all three. The commits after cb6d2e2
+change documents and records only. Its final databases equal run r13's bit
+for bit (run r13, on commit 9519b16, built the same layouts but lost ECO 1's
+sign-off to the out-of-memory killer beside a second sign-off,
+[runs/r13_release.rst](runs/r13_release.rst)).
+All three also pass with `--release` in the same clone, one sign-off at a
+time after it (28, 29 and 29 checks, the record check comparing
+`runs/signoff.csv`).
 
 The base repeats run r11, which froze it, to the bit: its final database
-has the same SHA-256 in runs r11, r12 and r13, on two machines. Setup is
+has the same SHA-256 in runs r11, r12, r13 and r14, on two machines. Setup is
 +16.4 ps at SS, hold +11.5, +8.9 and +1.4 ps at SS, TT and FF, the worst
 slew 0.2806 ns against 0.32, and the static drop 1.41% on VDD and 1.16% on
 VSS. Its floorplan, pins, macros, power grid and clock tree are frozen for
@@ -58,7 +54,7 @@ design, bench, coverage, mutant and four-state checks
 customer's approval, so the base and ECO 1 both ship
 ([doc/integration.rst](doc/integration.rst) says how to choose).
 
-Still open: one `make signoff` passing as a whole (above). The ECO patch
+Still open: the ECO patch
 hangs a new flop on the emptiest leaf by register count, and in ECO 2 those
 were leaves that clock only clock-gate clones, which sign-off accepts but
 `eco_room` does not measure; `ECO_LEAF_CHOICE=register` takes register
@@ -68,7 +64,8 @@ leaves the `cfg_clk` register mean 10.7 ps before `core_clk`'s at FF, 0.7 ps
 beyond the trim's aim, with hold met. Hold at FF is +1.4 to +1.6 ps for the
 block timed alone; no flat analysis with the chip's clock has run. The cell
 count stays a pending row against the specification's first estimate
-(`signoff/pending`).
+(`signoff/pending`), and the bench holds the case of one byte shared with a
+capped value on channel 0 only ([runs/eco_function.rst](runs/eco_function.rst)).
 
 Run r10, the same flow without the slew split, failed sign-off on the slew
 of one 105-pin net (0.342 ns at FF). The routing stage now splits every net
@@ -77,17 +74,17 @@ changed nets again ([runs/r10_rebuild.rst](runs/r10_rebuild.rst)).
 
 ## Targets and results
 
-Every figure is from run r13 (sign-off and the project's checks on each
-revision's final database, built by one `make signoff` from commit 9519b16)
-unless the row names another run; ECO 1's sign-off figures are from its
-second sign-off in the same clone. Run r11 built the same databases and gave
-the same figures ([runs/r13_release.rst](runs/r13_release.rst),
+Every figure is from run r14 (sign-off and the project's checks on each
+revision's final database, built by one `make signoff` from commit cb6d2e2)
+unless the row names another run. Runs r11 and r13 built the same databases
+and gave the same figures ([runs/r14_release.rst](runs/r14_release.rst),
+[runs/r13_release.rst](runs/r13_release.rst),
 [runs/r11_rebuild.rst](runs/r11_rebuild.rst),
 [runs/r11_eco.rst](runs/r11_eco.rst)).
 
 | target | specification | base | ECO 1 | ECO 1 plus 2 |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS, 27 checks (28 with `--release`) | PASS, 28 checks (killed out of memory inside `make signoff`, passed in `make signoff-eco1` after it) | PASS, 28 checks |
+| sign-off | SIGNOFF PASS | PASS, 27 checks (28 with `--release`) | PASS, 28 checks (29 with `--release`) | PASS, 28 checks (29 with `--release`) |
 | setup at SS, 0.9375 ns, OCV and uncertainty | no violation | +16.4 ps | +16.4 ps | +16.4 ps |
 | hold at SS, TT and FF | no violation | +11.5, +8.9, +1.4 ps | +11.5, +9.1, +1.6 ps | +11.5, +9.0, +1.6 ps |
 | slew at SS, TT and FF | 0.32 ns | 0.2806, 0.2582, 0.2597 ns (r10: 0.342 ns at FF on one net, before the slew split) | 0.2806 ns at SS | 0.2806 ns at SS |
@@ -98,7 +95,7 @@ the same figures ([runs/r13_release.rst](runs/r13_release.rst),
 | four-state check | no control output unknown after reset | pass | pass | pass, `CAP_STATUS` read |
 | long-value rate | 990 beats per 1,000 cycles | 997 | 997 | 997 |
 | short-value rate per unit of packer width | 990 values per 1,000 cycles | 995 (1,990 at width 2) | 995 | 995 |
-| cells (`placed_cells`) | first estimate about 50,000 placed; corrected plan 88,500 at synthesis and 97,000 to 106,000 placed | 88,522 synthesized, 95,633 placed (miss against the first estimate, in signoff/pending) | 88,491, 95,683 | 88,886, 95,760 |
+| cells (`placed_cells`) | first estimate about 50,000 placed; corrected plan 88,500 at synthesis and 97,000 to 106,000 placed | 88,522 synthesized, 95,901 placed (miss against the first estimate, in signoff/pending; 95,633 without the 268 tie cells) | 88,491, 95,951 | 88,886, 96,028 |
 | utilization | 46% of the scan netlist | 46.00% frozen, 47.77% routed | 47.77% | 47.78% |
 | SLVT share | 32% or less | 6.07% | 6.08% | 6.09% |
 | port registers from their clock's mean | within 5% of the period | worst +31.9 ps | +32.0 ps | +31.8 ps |
@@ -112,7 +109,7 @@ the same figures ([runs/r13_release.rst](runs/r13_release.rst),
 | mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 95% | 96.7%, 95% | 96.7%, 95% |
 | setup WNS after placement (slow corner, OCV, uncertainty) | -47 ps or better | -46.8 ps (TNS -73.0 ps, run r08) | | |
 | aspect ratio | 1.3 | 1.300 (252.56 x 328.32 um) | frozen | frozen |
-| wall time and peak memory | recorded | 3 h 49 min, 38.3 GB for all three in one `make signoff` (r13); ECO 1's second sign-off 24.7 min, 18.8 GB | | |
+| wall time and peak memory | recorded | 3 h 35 min, 38.3 GB for all three in one `make signoff` (r14); sign-off 16 to 17 min each in it | | |
 
 The runs are recorded in [runs/README.rst](runs/README.rst), and
 `runs/signoff.csv` holds the figures that sign-off recorded for each
