@@ -1,10 +1,24 @@
 FLOW_HOME ?= /opt/orfs/flow
 
+# speed grade: empty for release 1.0 (pse at 1.0667 GHz), 8800 for pse_8800 at 1.1 GHz, which has
+# its own constraints, flow settings, sign-off configurations and build folder
+GRADE ?=
+ifeq ($(GRADE),)
+LEVEL = pse
+FLOW_CONFIG = flow/config.mk
+else ifeq ($(GRADE),8800)
+LEVEL = pse_8800
+FLOW_CONFIG = flow/pse_8800.mk
+else
+$(error GRADE is 8800 or empty, not $(GRADE))
+endif
+WORK = build/$(LEVEL)
+
 # eight threads pinned so that runs repeat exactly. DONT_USE_CELLS goes on the command line
 # because the platform overwrites it, and DFFHQx4 has no scan twin.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-  WORK_HOME=$(CURDIR)/build/pse \
+  DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
+  WORK_HOME=$(CURDIR)/$(WORK) \
   NUM_CORES=8 \
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*"
 
@@ -17,7 +31,7 @@ final:
 	$(ORFS) finish
 
 outline: floorplan
-	openroad -exit -python flow/scripts/outline.py build/pse/results/asap7/pse/$(or $(FLOW_VARIANT),base)/2_1_floorplan.odb
+	openroad -exit -python flow/scripts/outline.py $(WORK)/results/asap7/pse/$(or $(FLOW_VARIANT),base)/2_1_floorplan.odb
 
 clean-flow:
 	$(ORFS) clean_all
@@ -28,10 +42,13 @@ orfs-%:
 
 # model, bench and sign-off
 PYTHON ?= python3
-SIGNOFF_CONFIG = signoff/pse.toml
+SIGNOFF_CONFIG = signoff/$(LEVEL).toml
 # for example --record after a change that moves the figures
 SIGNOFF_FLAGS ?=
-RESULTS = build/pse/results/asap7/pse/base
+RESULTS = $(WORK)/results/asap7/pse/base
+REPORTS = $(WORK)/reports/asap7/pse/base
+# the project's checks find the grade's database, settings and logs through these
+CHECK_PATHS = --results $(RESULTS) --config $(FLOW_CONFIG)
 
 # checks before the clock tree, on the placed database unless CHECK_STAGE names another
 CHECK_STAGE ?= 3_place
@@ -47,7 +64,7 @@ vectors:
 	$(PYTHON) tb/gen_vectors.py
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/$(LEVEL)_function
 
 # one job for the flow even under make -j, since some of its rules make two files each and
 # would run twice
@@ -58,10 +75,10 @@ early: $(CHECK_FLOW)
 	signoff run $(SIGNOFF_CONFIG) --early $(CHECK_ODB) --out build/signoff/early
 
 check-floorplan: $(CHECK_FLOW)
-	openroad -exit -python scripts/check_floorplan.py --odb $(CHECK_ODB)
+	openroad -exit -python scripts/check_floorplan.py --odb $(CHECK_ODB) --config $(FLOW_CONFIG)
 
 check-floorplan-faults: $(CHECK_FLOW)
-	openroad -exit -python tests/checks/floorplan_faults.py --odb $(CHECK_ODB)
+	openroad -exit -python tests/checks/floorplan_faults.py --odb $(CHECK_ODB) --config $(FLOW_CONFIG)
 
 # CI stops the flow after global placement, where scan_stitch.tcl has stitched the chains,
 # and runs the checks four at a time
@@ -82,9 +99,11 @@ signoff:
 
 signoff-base: final
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	openroad -threads 4 -exit -python scripts/check_targets.py --stage 6_final || status=1; \
-	$(PYTHON) scripts/scan_shift.py --stage 6_final || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(LEVEL) || status=1; \
+	openroad -threads 4 -exit -python scripts/check_targets.py --stage 6_final $(CHECK_PATHS) \
+	  --grt-log $(WORK)/logs/asap7/pse/base/5_1_grt.log || status=1; \
+	$(PYTHON) scripts/scan_shift.py --stage 6_final --odb $(RESULTS)/6_final.odb \
+	  --chains $(RESULTS)/scan_chains.json --work build/scan/$(LEVEL) || status=1; \
 	$(PYTHON) scripts/xcheck.py || status=1; \
 	$(MAKE) --no-print-directory sram-clocks || status=1; \
 	exit $$status
@@ -93,14 +112,14 @@ signoff-base: final
 STAGE ?= 3_place
 picture:
 	mkdir -p build/picture
-	echo "read_db $(RESULTS)/$(STAGE).odb; write_def build/picture/$(STAGE).def" | openroad -exit -no_init
-	$(PYTHON_EXE) flow/scripts/layout_picture.py build/picture/$(STAGE).def build/picture/$(STAGE).png $(RESULTS)/scan_chains.json
+	echo "read_db $(RESULTS)/$(STAGE).odb; write_def build/picture/$(LEVEL)_$(STAGE).def" | openroad -exit -no_init
+	$(PYTHON_EXE) flow/scripts/layout_picture.py build/picture/$(LEVEL)_$(STAGE).def build/picture/$(LEVEL)_$(STAGE).png $(RESULTS)/scan_chains.json
 
 # global-route usage per gcell from the stage's guides
 congestion-picture:
 	mkdir -p build/picture
-	echo "read_db $(RESULTS)/5_1_grt.odb; write_def build/picture/5_1_grt.def" | openroad -exit -no_init
-	$(PYTHON_EXE) flow/scripts/congestion_picture.py $(RESULTS)/route.guide build/picture/5_1_grt.def build/picture/5_1_grt_congestion.png
+	echo "read_db $(RESULTS)/5_1_grt.odb; write_def build/picture/$(LEVEL)_5_1_grt.def" | openroad -exit -no_init
+	$(PYTHON_EXE) flow/scripts/congestion_picture.py $(RESULTS)/route.guide build/picture/$(LEVEL)_5_1_grt.def build/picture/$(LEVEL)_5_1_grt_congestion.png
 
 # four-state check in icarus, and its fault run on a patched copy of the RTL
 .PHONY: xcheck xcheck-fault congestion-picture
@@ -114,13 +133,15 @@ xcheck-fault:
 # scan shift through every chain of a stage's netlist: make scan-shift STAGE=6_final
 .PHONY: scan-shift scan-shift-faults scan-shift-placed
 scan-shift:
-	$(PYTHON) scripts/scan_shift.py --stage $(STAGE)
+	$(PYTHON) scripts/scan_shift.py --stage $(STAGE) --odb $(RESULTS)/$(STAGE).odb --chains $(RESULTS)/scan_chains.json \
+	  --work build/scan/$(LEVEL)
 
 scan-shift-faults:
 	$(PYTHON) tests/checks/scan_faults.py --stage $(STAGE)
 
 scan-shift-placed: $(CHECK_FLOW)
-	$(PYTHON) scripts/scan_shift.py --stage $(CHECK_STAGE)
+	$(PYTHON) scripts/scan_shift.py --stage $(CHECK_STAGE) --odb $(CHECK_ODB) --chains $(RESULTS)/scan_chains.json \
+	  --work build/scan/$(LEVEL)
 
 # project targets on a stage's database: make targets STAGE=6_final
 # STAGE defaults to 3_place above for pictures, so these take 6_final unless STAGE is given
@@ -129,7 +150,8 @@ TARGETS_STAGE = $(if $(filter command line environment,$(origin STAGE)),$(STAGE)
 .PHONY: targets targets-faults
 
 targets:
-	openroad -threads 4 -exit -python scripts/check_targets.py --stage $(TARGETS_STAGE)
+	openroad -threads 4 -exit -python scripts/check_targets.py --stage $(TARGETS_STAGE) $(CHECK_PATHS) \
+	  --grt-log $(WORK)/logs/asap7/pse/base/5_1_grt.log
 
 targets-faults:
 	openroad -threads 4 -exit -python tests/checks/targets_faults.py --stage $(TARGETS_STAGE)
@@ -139,10 +161,10 @@ targets-faults:
 .PHONY: sram-clocks
 
 sram-clocks:
-	mkdir -p build/pse/reports/asap7/pse/base
+	mkdir -p $(REPORTS)
 	status=0; for corner in slow typical fast; do \
-	  openroad -threads 4 -exit -python scripts/sram_clocks.py --stage $(TARGETS_STAGE) --corner $$corner \
-	    --out build/pse/reports/asap7/pse/base/$(TARGETS_STAGE)_sram_clocks_$$corner.rpt || status=1; \
+	  openroad -threads 4 -exit -python scripts/sram_clocks.py --stage $(TARGETS_STAGE) --corner $$corner $(CHECK_PATHS) \
+	    --out $(REPORTS)/$(TARGETS_STAGE)_sram_clocks_$$corner.rpt || status=1; \
 	done; exit $$status
 
 # register latency, tree levels and the worst paths' common point and CRPR, a session per corner:
@@ -151,7 +173,7 @@ sram-clocks:
 
 clock-tree:
 	status=0; for corner in slow fast; do \
-	  openroad -threads 4 -exit -python scripts/clock_tree.py --stage $(TARGETS_STAGE) --corner $$corner || status=1; \
+	  openroad -threads 4 -exit -python scripts/clock_tree.py --stage $(TARGETS_STAGE) --corner $$corner $(CHECK_PATHS) || status=1; \
 	done; exit $$status
 
 clock-tree-faults:
@@ -161,13 +183,13 @@ clock-tree-faults:
 # (base, eco1 or eco2). Each view kind and corner has a session of its own, because a session
 # with several corners loaded gives the fast view the slow clock-to-output.
 REVISION ?= base
-VIEWS_DIR = $(CURDIR)/build/views/$(REVISION)
-VIEWS_DATABASE = $(CURDIR)/build/pse/results/asap7/pse/$(REVISION)/6_final.odb
+VIEWS_DIR = $(CURDIR)/build/views/$(if $(GRADE),$(LEVEL)/)$(REVISION)
+VIEWS_DATABASE = $(CURDIR)/$(WORK)/results/asap7/pse/$(REVISION)/6_final.odb
 VIEWS_CORNERS = slow typical fast
 VIEWS_MODES = func shift
 VIEWS_RUN = $(ORFS) NUM_CORES=4 run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl \
   LOG_DIR=$(VIEWS_DIR)/logs VIEWS_DIR=$(VIEWS_DIR) VIEWS_DATABASE=$(VIEWS_DATABASE) \
-  VIEWS_CORNERS='$(VIEWS_CORNERS)'
+  VIEWS_CORNERS='$(VIEWS_CORNERS)' $(if $(GRADE),VIEWS_SDC_FUNC=$(CURDIR)/constraints/$(LEVEL)_func.sdc)
 
 .PHONY: views views-database views-gds views-abstract views-netlist views-pins views-parasitics \
   $(addprefix views-,$(VIEWS_CORNERS)) $(addprefix views-sdc-,$(VIEWS_MODES))
@@ -210,7 +232,7 @@ $(addprefix views-sdc-,$(VIEWS_MODES)): views-sdc-%: views-parasitics
 # or sign-off's own with ECO_SPEF_DIR=build/signoff/pse/parasitics. Its detailed route sweeps
 # the whole block, about as long as the first route.
 ECO_VARIANT ?= eco
-ECO_RESULTS = build/pse/results/asap7/pse/$(ECO_VARIANT)
+ECO_RESULTS = $(WORK)/results/asap7/pse/$(ECO_VARIANT)
 ECO_INPUT_ODB ?= $(RESULTS)/6_final.odb
 ECO_INPUT_SDC ?= $(RESULTS)/6_final.sdc
 ECO_SPEF ?= $(RESULTS)/6_final.spef
@@ -250,18 +272,22 @@ reroute-eco:
 
 # copies of the checkout with the ECO patches applied in order: make eco1-tree, make eco2-tree
 # (ECO_TREE_DIR moves them out of build/)
-ECO_TREE_DIR ?= build
+ECO_HOME = $(if $(GRADE),$(WORK),build)
+ECO_TREE_DIR ?= $(ECO_HOME)
 
+# a grade's tree takes the grade's design file as its own
 .PHONY: eco1-tree eco2-tree
 eco1-tree eco2-tree: eco%-tree:
 	$(PYTHON) scripts/eco_tree.py $* --out $(ECO_TREE_DIR)/eco$*/src
+	$(if $(GRADE),cp $(ECO_TREE_DIR)/eco$*/src/design_$(GRADE).json $(ECO_TREE_DIR)/eco$*/src/design.json)
 
 # functional ECOs on the routed database: make eco1, and make eco2 on top of it
 # Each ECO synthesizes its patched copy of the checkout (make eco1-tree), copies the cones of
 # the changed registers from that netlist into the database it starts from, and is finished by
 # the flow's report and GDS steps. ecoN-patch stops after global routing and ecoN-route does
 # the detailed routing, antenna repair and fill.
-VARIANTS = build/pse/results/asap7/pse
+VARIANTS = $(WORK)/results/asap7/pse
+VARIANT_REPORTS = $(WORK)/reports/asap7/pse
 ECO_ORFS = $(ORFS) NUM_CORES=4
 ECO_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,$(foreach flavour,R L SL,asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
   $(addsuffix .lef,fakeram7_64x256 fakeram_256x128 fakeregfile_128x64))
@@ -281,14 +307,14 @@ define functional_eco
 .PHONY: $(1) $(1)-synth $(1)-patch $(1)-route $(1)-design $(1)-scan-shift $(1)-xcheck signoff-$(1)
 
 $(1)-synth: $(1)-tree
-	$$(ECO_ORFS) DESIGN_CONFIG=$$(abspath $$(ECO_TREE_DIR))/$(1)/src/flow/config.mk FLOW_VARIANT=$(1) synth
+	$$(ECO_ORFS) DESIGN_CONFIG=$$(abspath $$(ECO_TREE_DIR))/$(1)/src/$$(FLOW_CONFIG) FLOW_VARIANT=$(1) synth
 
 $(1)-patch: $(1)-synth $(VARIANTS)/$(2)/6_final.odb
-	mkdir -p build/pse/reports/asap7/pse/$(1)
+	mkdir -p $(VARIANT_REPORTS)/$(1)
 	$$(PYTHON) flow/scripts/eco_cones.py cones --base $(VARIANTS)/$(2)/1_2_yosys.v \
 	  --start $(VARIANTS)/$(2)/6_final.v --new $(VARIANTS)/$(1)/1_2_yosys.v --lef $$(ECO_LEFS) \
 	  --liberty $$(ECO_LIBERTY) --prefix $(1) \
-	  --patch $(VARIANTS)/$(1)/6_0_eco_patch.tcl --report build/pse/reports/asap7/pse/$(1)/6_0_eco_cones.rpt
+	  --patch $(VARIANTS)/$(1)/6_0_eco_patch.tcl --report $(VARIANT_REPORTS)/$(1)/6_0_eco_cones.rpt
 	$$(ECO_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/eco_patch.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco_patch ECO_INPUT_ODB=$$(CURDIR)/$(VARIANTS)/$(2)/6_final.odb \
 	  ECO_INPUT_SDC=$$(CURDIR)/$(VARIANTS)/$(2)/6_final.sdc ECO_PATCH=$$(CURDIR)/$(VARIANTS)/$(1)/6_0_eco_patch.tcl \
@@ -310,19 +336,19 @@ $(VARIANTS)/$(1)/6_final.odb:
 
 $(1)-scan-shift:
 	$$(PYTHON) scripts/scan_shift.py --stage 6_final --odb $(VARIANTS)/$(1)/6_final.odb \
-	  --chains $(VARIANTS)/$(1)/scan_chains.json --work build/scan/$(1)
+	  --chains $(VARIANTS)/$(1)/scan_chains.json --work build/scan/$(LEVEL)_$(1)
 
 # the four-state check runs on the patched RTL
 $(1)-xcheck:
-	$$(PYTHON) $$(ECO_TREE_DIR)/$(1)/src/scripts/xcheck.py --out $$(CURDIR)/build/xcheck/$(1)
+	$$(PYTHON) $$(ECO_TREE_DIR)/$(1)/src/scripts/xcheck.py --out $$(CURDIR)/build/xcheck/$(LEVEL)_$(1)
 
 $(1)-design: $(1)-tree
-	$$(PYTHON) flow/scripts/eco_cones.py design --tree $$(ECO_TREE_DIR)/$(1)/src --out build/$(1)/design.json
+	$$(PYTHON) flow/scripts/eco_cones.py design --tree $$(ECO_TREE_DIR)/$(1)/src --out $$(ECO_HOME)/$(1)/design.json
 
 signoff-$(1): $(VARIANTS)/$(1)/6_final.odb $(1)-design
 	status=0; \
-	signoff run signoff/pse_$(1).toml $$(SIGNOFF_FLAGS) --out build/signoff/pse_$(1) || status=1; \
-	openroad -threads 4 -exit -python scripts/check_targets.py --stage 6_final --results $(VARIANTS)/$(1) \
+	signoff run signoff/$$(LEVEL)_$(1).toml $$(SIGNOFF_FLAGS) --out build/signoff/$$(LEVEL)_$(1) || status=1; \
+	openroad -threads 4 -exit -python scripts/check_targets.py --stage 6_final --results $(VARIANTS)/$(1) --config $$(FLOW_CONFIG) \
 	  --floorplan $(RESULTS)/2_1_floorplan.odb --only $$(ECO_TARGETS) || status=1; \
 	$$(MAKE) --no-print-directory $(1)-scan-shift || status=1; \
 	$$(MAKE) --no-print-directory $(1)-xcheck || status=1; \

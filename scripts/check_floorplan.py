@@ -70,6 +70,11 @@ def read_settings(path):
         return None
     settings = {}
     for line in open(path):
+        # a speed grade's settings include release 1.0's and override them
+        included = re.match(r"\s*include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)\s*$", line)
+        if included:
+            settings.update(read_settings(os.path.join(os.path.dirname(path), included.group(1))) or {})
+            continue
         match = re.match(r"\s*(?:export\s+)?(\w+)\s*(?:\?=|:=|=)\s*(.*?)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2)

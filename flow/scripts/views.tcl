@@ -1,5 +1,14 @@
 set kind $::env(VIEWS_KIND)
 set out_dir $::env(VIEWS_DIR)
+
+# a speed grade names its own functional constraints in VIEWS_SDC_FUNC
+proc constraints_of {mode} {
+  set variable VIEWS_SDC_[string toupper $mode]
+  if {[info exists ::env($variable)]} {
+    return [file normalize $::env($variable)]
+  }
+  return [file normalize [file join [file dirname [info script]] ../../constraints/pse_$mode.sdc]]
+}
 set database [expr {[info exists ::env(VIEWS_DATABASE)] ? $::env(VIEWS_DATABASE) : "$::env(RESULTS_DIR)/6_final.odb"}]
 if {![file exists $database]} {
   utl::error FLW 980 "no database at $database"
@@ -138,7 +147,7 @@ if {$kind eq "abstract"} {
   # The functional mode is what the top times, while the flow's own constraints leave scan_en
   # free for hold repair. The driving cells come out because write_timing_model adds the clock
   # port's driver to every arc.
-  set source_sdc [file normalize [file join [file dirname [info script]] ../../constraints/pse_func.sdc]]
+  set source_sdc [constraints_of func]
   set input [open $source_sdc]
   set text [read $input]
   close $input
@@ -171,7 +180,7 @@ if {$kind eq "abstract"} {
   # The port budgets take the register nearest the mean clock arrival at every corner as their
   # reference pin, so the written file needs neither the sign-off procedures nor a built-tree flag.
   set ::clock_tree_built 1
-  read_sdc [file normalize [file join [file dirname [info script]] ../../constraints/pse_$mode.sdc]]
+  read_sdc [constraints_of $mode]
   write_sdc -no_timestamp $out_dir/pse_$mode.sdc
 
 } else {

@@ -1,0 +1,13 @@
+# speed grade pse_8800: release 1.0's settings with core_clk at 909.09 ps and cfg_clk at 1,818.18 ps
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# synthesis
+export SDC_FILE = $(PSE_ROOT)/constraints/pse_8800_flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 909.09
+
+# clock tree
+# the tree's buffers in SLVT ahead of release 1.0's steps after the tree (clock_slvt.tcl)
+export POST_CTS_TCL = $(PSE_FLOW)/clock_slvt.tcl
+# Repair aims 10 ps past zero at the tree and global route, since release 1.0 lost 1.6 ps of
+# setup from the tree's estimate to sign-off and the grade starts 28 ps shorter.
+export SETUP_SLACK_MARGIN = 10
