@@ -473,6 +473,103 @@ def centre(inst):
     return (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
 
 
+# ECO 2 leaves as the ECO stage finds them
+# These mirror clock_leaves, leaf_registers and the leaf choice of flow/scripts/eco_patch.tcl and
+# must change with them, because the check has to measure the leaves that the stage takes.
+STAGE_RULES = ("default", "register")
+
+
+def is_buffer(inst):
+    return inst.getMaster().getName().startswith("BUF")
+
+
+def stage_leaves(block, port):
+    bterm = block.findBTerm(port)
+    source = bterm.getNet() if bterm is not None else None
+    if source is None:
+        return []
+    loads = source.getITerms()
+    if len(loads) == 1 and is_buffer(loads[0].getInst()):
+        source = loads[0].getInst().findITerm("Y").getNet()
+    leaves = []
+    queue = [source]
+    while queue:
+        current = queue.pop(0)
+        sinks = 0
+        for iterm in current.getITerms():
+            if iterm.isOutputSignal():
+                continue
+            inst = iterm.getInst()
+            if is_buffer(inst) and iterm.getMTerm().getName() == "A":
+                if inst.findITerm("Y").getNet() is not None:
+                    queue.append(inst.findITerm("Y").getNet())
+            elif iterm.getMTerm().getName() == "CLK":
+                sinks += 1
+        if sinks:
+            leaves.append(current)
+    return leaves or [source]
+
+
+def leaf_sinks(net):
+    registers = 0
+    gates = 0
+    sinks = 0
+    for iterm in net.getITerms():
+        if iterm.getMTerm().getName() != "CLK" or iterm.isOutputSignal():
+            continue
+        master = iterm.getInst().getMaster()
+        sinks += 1
+        if master.getName().startswith("ICG"):
+            gates += 1
+        elif master.isSequential() and not master.isBlock():
+            registers += 1
+    return registers, gates, sinks
+
+
+def reach_of(point, inst):
+    x, y = centre(inst)
+    return abs(x - point[0]) + abs(y - point[1])
+
+
+# leaves driven by a buffer, in the stage's order, with reach and sinks
+def stage_candidates(leaves, point):
+    candidates = []
+    for leaf in leaves:
+        driver = clock_driver(leaf)
+        if driver is None or not is_buffer(driver.getInst()):
+            continue
+        registers, gates, _ = leaf_sinks(leaf)
+        candidates.append((leaf, reach_of(point, driver.getInst()), registers, gates))
+    return candidates
+
+
+def stage_choice(leaves, point, register_only):
+    best = None
+    nearest = None
+    for leaf, reach, registers, gates in stage_candidates(leaves, point):
+        if register_only and registers == 0:
+            continue
+        if nearest is None or reach < nearest[1]:
+            nearest = (leaf, reach)
+        if um(reach) > LEAF_RADIUS_UM:
+            continue
+        if best is None or (registers, reach) < (best[2], best[1]):
+            best = (leaf, reach, registers)
+    if best is not None:
+        return best[0], best[1], True
+    if register_only and nearest is not None:
+        return nearest[0], nearest[1], False
+
+    # the default rule falls back on the leaf of the nearest clock sink
+    sink = min(((reach_of(point, iterm.getInst()), iterm.getNet()) for leaf in leaves for iterm in leaf.getITerms()
+                if iterm.getMTerm().getName() == "CLK" and not iterm.isOutputSignal()),
+               key=lambda entry: entry[0], default=None)
+    leaf = sink[1] if sink is not None else leaves[0]
+    driver = clock_driver(leaf)
+    reach = reach_of(point, driver.getInst()) if driver is not None else (sink[0] if sink is not None else math.inf)
+    return leaf, reach, False
+
+
 # The anchor is the mean centre of a unit's registers on any clock, since the register file has no
 # core_clk register of its own. Distances are from the anchor to a leaf's driver in x plus y.
 # Leaves behind a clock gate are left out, because the ECO 2 flops are clocked in every cycle.
@@ -490,6 +587,7 @@ def check_eco_room(block):
 
     misses = []
     lines = []
+    points = {}
     for place, pattern, clock in ECO_PLACES:
         unit = re.compile(pattern)
         anchors = [centre(inst) for inst in block.getInsts()
@@ -497,11 +595,12 @@ def check_eco_room(block):
         if not anchors:
             misses.append(f"{place}: no register matches {pattern}")
             continue
+        x = sum(point[0] for point in anchors) / len(anchors)
+        y = sum(point[1] for point in anchors) / len(anchors)
+        points[place] = (x, y)
         if not leaves.get(clock):
             misses.append(f"{place}: {clock} has no leaf driven by a clock buffer")
             continue
-        x = sum(point[0] for point in anchors) / len(anchors)
-        y = sum(point[1] for point in anchors) / len(anchors)
         distances = sorted(((abs(centre(driver)[0] - x) + abs(centre(driver)[1] - y), driver, count)
                             for driver, count in leaves[clock]), key=lambda leaf: (leaf[0], leaf[1].getName()))
         nearest_distance, nearest, nearest_count = distances[0]
@@ -522,8 +621,42 @@ def check_eco_room(block):
                           f"{CLUSTER_SIZE} (best {plain(driver.getName())} with {count} registers)")
     counted = " and ".join(f"{len(found)} on {clock or 'no clock port'}"
                            for clock, found in sorted(leaves.items(), key=lambda item: str(item[0])))
+
+    # leaves that the ECO stage may choose
+    # Room here counts clock-gate clones as well as registers, because the tree's clusters count
+    # every sink. A new flop is taken to stand at its unit's anchor, since its legalised place is
+    # known only inside the ECO.
+    stage = {clock: stage_leaves(block, clock) for clock in sorted({clock for _, _, clock in ECO_PLACES})}
+    for place, pattern, clock in ECO_PLACES:
+        if place not in points:
+            continue
+        if not stage[clock]:
+            misses.append(f"{place}: the {clock} port is missing or unconnected")
+            continue
+        picks = []
+        for rule in STAGE_RULES:
+            leaf, reach, in_reach = stage_choice(stage[clock], points[place], rule == "register")
+            registers, gates, sinks = leaf_sinks(leaf)
+            room = CLUSTER_SIZE - sinks
+            others = f", {sinks - registers - gates} other sinks" if sinks > registers + gates else ""
+            picks.append(f"{rule} {plain(leaf.getName())} at {um(reach):.1f} um"
+                         f"{'' if in_reach else ' (none in reach)'}, {registers} registers, {gates} clock-gate "
+                         f"clones{others}, room {room}")
+            if not in_reach:
+                misses.append(f"{place}: the {rule} rule finds no leaf within {LEAF_RADIUS_UM:.0f} um and takes "
+                              f"{plain(leaf.getName())} at {um(reach):.1f} um")
+            elif room < 1:
+                misses.append(f"{place}: the {rule} rule takes {plain(leaf.getName())} with {registers} registers "
+                              f"and {gates} clock-gate clones, no room under the cluster size of {CLUSTER_SIZE}")
+        gated = [(leaf, gates) for leaf, reach, registers, gates in stage_candidates(stage[clock], points[place])
+                 if registers == 0 and gates > 0 and um(reach) <= LEAF_RADIUS_UM]
+        lines.append(f"{place}, ECO stage: {'; '.join(picks)}; gate-clone leaves within {LEAF_RADIUS_UM:.0f} um: "
+                     + (", ".join(f"{plain(leaf.getName())} {gates}" for leaf, gates in gated) or "none"))
+    reached = " and ".join(f"{len(found)} on {clock}" for clock, found in stage.items())
     report("eco_room", misses, f"best ungated leaf within {LEAF_RADIUS_UM:.0f} um of each of {len(ECO_PLACES)} "
-                               f"places, cluster size {CLUSTER_SIZE} registers, ungated leaves {counted}", lines)
+                               f"places, cluster size {CLUSTER_SIZE} registers, ungated leaves {counted}; "
+                               f"ECO stage leaves {reached}, {' and '.join(STAGE_RULES)} rules, "
+                               f"room counting every sink", lines)
 
 
 # global route overflow

@@ -17,6 +17,8 @@ GATE_CLOCK_PIN = "CLK"
 # hold at the fast corner is what sign-off asks of it, so setup is reported at the slow corner only
 CHECKS = {"slow": ("setup", "hold"), "fast": ("hold",)}
 SIDES = {"setup": ("max", "min"), "hold": ("min", "max")}
+MACROS = ("fakeram7_64x256", "fakeram_256x128", "fakeregfile_128x64")
+FLAVOURS = (("SL", "_ASAP7_75t_SL"), ("L", "_ASAP7_75t_L"), ("R", "_ASAP7_75t_R"))
 
 # register latencies as scripts/check_targets.py takes them
 LATENCY_TCL = """
@@ -88,7 +90,9 @@ proc ::clock_tree::describe {end} {
     set launch [::clock_tree::launch_pin $start]
   }
   set capture [$end target_clk_path]
-  set capture_pin [expr {$capture eq "NULL" || $capture eq "" ? "" : [get_full_name [$capture pin]]}]
+  # an output budget's clock path ends at its reference register, which captures nothing and gets no CRPR
+  set capture_pin [expr {$capture eq "NULL" || $capture eq "" || [$end is_output_delay] ? "" \\
+    : [get_full_name [$capture pin]]}]
   set start_clock [get_property $end startpoint_clock]
   set end_clock [get_property $end endpoint_clock]
   sta::redirect_string_begin
@@ -117,6 +121,135 @@ proc ::clock_tree::worst {side {clock ""}} {
   ::clock_tree::describe [lindex $ends 0]
 }
 """
+
+
+GROUPS_TCL = """
+namespace eval ::clock_tree {
+  variable cells
+  variable end
+}
+
+proc ::clock_tree::matching {objects pattern} {
+  set found {}
+  foreach object $objects {
+    if {[regexp -- $pattern [get_full_name $object]]} {
+      lappend found $object
+    }
+  }
+  return $found
+}
+
+proc ::clock_tree::without {objects excluded} {
+  set skip {}
+  foreach object $excluded {
+    dict set skip [get_full_name $object] 1
+  }
+  set kept {}
+  foreach object $objects {
+    if {![dict exists $skip [get_full_name $object]]} {
+      lappend kept $object
+    }
+  }
+  return $kept
+}
+
+proc ::clock_tree::gates {clock} {
+  set found {}
+  foreach gate [get_cells -quiet -filter "ref_name =~ ICG*"] {
+    set pin [get_pins -quiet [get_full_name $gate]/CLK]
+    if {$clock in [lmap each [get_property $pin clocks] {get_name $each}]} {
+      lappend found $gate
+    }
+  }
+  return $found
+}
+
+proc ::clock_tree::group_worst {side options} {
+  variable cells
+  variable end
+  set arguments {}
+  foreach {option name} $options {
+    lappend arguments $option $cells($name)
+  }
+  set ends [find_timing_paths {*}$arguments -path_delay $side -group_path_count 1 -endpoint_path_count 1 \\
+    -sort_by_slack]
+  if {![llength $ends]} {
+    return ""
+  }
+  set end [lindex $ends 0]
+  join [::clock_tree::describe $end] |
+}
+
+proc ::clock_tree::data_points {} {
+  variable end
+  set found {}
+  foreach point [get_property $end points] {
+    set pin [get_property $point pin]
+    set master [expr {[$pin is_top_level_port] ? "" : [get_property [$pin instance] ref_name]}]
+    lappend found "[get_full_name $pin]|$master|[get_property $pin direction]"
+  }
+  join $found "\\n"
+}
+
+proc ::clock_tree::end_report {} {
+  variable end
+  sta::redirect_string_begin
+  sta::report_path_end $end
+  sta::redirect_string_end
+}
+"""
+
+# cell, port and clock sets of the path groups, built in this order
+GROUP_SETS = (
+    ("macros", "concat {*}[lmap master {%s} {get_cells -quiet -filter \"ref_name == $master\"}]" % " ".join(MACROS)),
+    ("registers", "without [all_registers -cells -clock core_clk] $cells(macros)"),
+    ("launches", "concat $cells(registers) $cells(macros)"),
+    ("gates", "gates core_clk"),
+    ("ends", "concat $cells(registers) $cells(gates)"),
+    ("readout", r"matching $cells(registers) {^u_channel\d+\.u_back\.u_readout\.}"),
+    ("crossbar", r"matching $cells(registers) {^u_channel\d+\.u_front\.u_crossbar\.}"),
+    ("heap_writer", r"matching $cells(registers) {^u_channel\d+\.u_front\.u_heap_writer\.}"),
+    ("offset", r"matching $cells(registers) {^u_channel\d+\.u_front\.u_heap_writer\.offset_q}"),
+    ("prefix", r"matching $cells(registers) {^u_channel\d+\.u_front\.u_prefix_loop\.(prefix_q|match_q)}"),
+    ("internal_starts", "without $cells(registers) $cells(crossbar)"),
+    ("internal_ends", "concat [without $cells(registers) [concat $cells(readout) $cells(crossbar) $cells(offset) "
+                      "$cells(prefix)]] $cells(gates)"),
+    ("inputs", "without [all_inputs] [concat {*}[lmap clock [all_clocks] {get_property $clock sources}] "
+               "[get_ports {scan_en s_axil_*}]]"),
+    ("outputs", "without [all_outputs] [get_ports s_axil_*]"),
+    ("register_inputs", "matching [all_inputs] {^s_axil_}"),
+    ("register_outputs", "matching [all_outputs] {^s_axil_}"),
+    ("core_clk", "get_clocks core_clk"),
+    ("cfg_clk", "get_clocks cfg_clk"),
+)
+
+# label, definition, find_timing_paths options on the sets above
+PATH_GROUPS = (
+    ("internal", "core_clk registers to core_clk registers and clock gates, starting outside the macros and the "
+                 "crossbar, ending outside the macros, readout, crossbar and both loops",
+     ("-from", "internal_starts", "-to", "internal_ends")),
+    ("input", "input ports but clocks, scan_en and s_axil_* to core_clk registers and clock gates",
+     ("-from", "inputs", "-to", "ends")),
+    ("output", "core_clk registers to output ports but s_axil_*", ("-from", "registers", "-to", "outputs")),
+    ("core_clk to cfg_clk", "launched by core_clk, captured by cfg_clk", ("-from", "core_clk", "-to", "cfg_clk")),
+    ("cfg_clk to core_clk", "launched by cfg_clk, captured by core_clk", ("-from", "cfg_clk", "-to", "core_clk")),
+    ("SRAM output", f"from a macro ({', '.join(MACROS)})", ("-from", "macros")),
+    ("SRAM input", "to a macro input", ("-to", "macros")),
+    ("readout", "core_clk registers and macros to u_channel*.u_back.u_readout.* registers",
+     ("-from", "launches", "-to", "readout")),
+    ("crossbar", "core_clk registers and macros to u_channel*.u_front.u_crossbar.* registers (both byte shifts)",
+     ("-from", "launches", "-to", "crossbar")),
+    ("crossbar to heap writer", "u_channel*.u_front.u_crossbar.* registers to u_channel*.u_front.u_heap_writer.* "
+                                "registers (the rotate into staging)", ("-from", "crossbar", "-to", "heap_writer")),
+    ("heap offset loop", "u_channel*.u_front.u_heap_writer.offset_q* to the same registers",
+     ("-from", "offset", "-to", "offset")),
+    ("prefix loop", "u_channel*.u_front.u_prefix_loop.(prefix_q|match_q)* to the same registers",
+     ("-from", "prefix", "-to", "prefix")),
+    ("register port in", "from s_axil_* input ports", ("-from", "register_inputs")),
+    ("register port out", "to s_axil_* output ports", ("-to", "register_outputs")),
+)
+REPORT_LINE = re.compile(r"^\s*-?[0-9.]+\s+(-?[0-9.]+)\s+[\^v]\s+(\S+)")
+ARRIVAL_LINE = re.compile(r"^\s*(-?[0-9.]+)\s+data arrival time")
 
 
 class Failure(Exception):
@@ -164,10 +297,6 @@ def routed_nets(block):
 
 
 def load_timing(design, corner, sdc_path, spef_path, libraries):
-    tcl(design, f"read_sdc {sdc_path}")
-    tcl(design, "set_propagated_clock [all_clocks]")
-    # the functional mode as sign-off times it: the flow's constraints leave scan_en free for hold repair
-    tcl(design, "set_case_analysis 0 [get_ports scan_en]")
     if spef_path:
         # sign-off's files name their own divider, which differs where flat names hold a slash
         divider = next((line.split()[1] for line in open(spef_path, errors="replace")
@@ -176,7 +305,14 @@ def load_timing(design, corner, sdc_path, spef_path, libraries):
         tcl(design, f"read_spef -corner {corner} {spef_path}")
         tcl(design, "sta::set_path_divider /")
         parasitics = f"extracted ({spef_path})"
-    else:
+    # The source constraints refer their port budgets to the register nearest the tree's mean arrival, which they
+    # measure only on a built tree, so the flag is set and the SPEF read before them.
+    tcl(design, "set ::clock_tree_built 1")
+    tcl(design, f"read_sdc {sdc_path}")
+    tcl(design, "set_propagated_clock [all_clocks]")
+    # the functional mode as sign-off times it: the flow's constraints leave scan_en free for hold repair
+    tcl(design, "set_case_analysis 0 [get_ports scan_en]")
+    if not spef_path:
         # clock wires on M5, as the clock tree stage estimates them
         tcl(design, f"source {libraries['SET_RC_TCL'][0]}")
         tcl(design, "set_wire_rc -clock -layer M5")
@@ -512,6 +648,109 @@ def paths(design, block, corner, clocks, failures):
     return lines, summary
 
 
+# data-path cells from the launching one, and the delay from its clock pin or input port
+def data_path(design, record):
+    start, launch = plain(record[1]), plain(record[3])
+    cells = []
+    for line in tcl(design, "::clock_tree::data_points").splitlines():
+        pin, master, direction = line.split("|")
+        name = plain(pin).rpartition("/")[0]
+        if master and direction == "output" and (not cells or cells[-1][0] != name):
+            cells.append((name, master))
+    begin = None
+    for line in tcl(design, "::clock_tree::end_report").splitlines():
+        arrival = ARRIVAL_LINE.match(line)
+        if arrival:
+            if begin is None:
+                break
+            return cells, float(arrival.group(1)) - begin
+        point = REPORT_LINE.match(line)
+        if point and begin is None and point.group(2) == (launch or start):
+            begin = float(point.group(1))
+    raise Failure(f"the timer's report of the path from {start} shows no launch at {launch or start}")
+
+
+def flavour_mix(cells):
+    counts = collections.Counter()
+    others = collections.Counter()
+    for name, master in cells:
+        flavour = next((label for label, suffix in FLAVOURS if master.endswith(suffix)), None)
+        if flavour:
+            counts[flavour] += 1
+        else:
+            others[master] += 1
+    return "/".join(str(counts[label]) for label, suffix in FLAVOURS), \
+        ", ".join(f"{master}" + (f" x{count}" if count > 1 else "") for master, count in sorted(others.items()))
+
+
+def group_sets(design, failures):
+    tcl(design, GROUPS_TCL)
+    empty = set()
+    for name, expression in GROUP_SETS:
+        try:
+            count = tcl(design, f"namespace eval ::clock_tree {{set cells({name}) [{expression}]; "
+                                f"llength $cells({name})}}")
+        except Failure as error:
+            failures.append(f"the set {name} cannot be built: {error}")
+            empty.add(name)
+            continue
+        if count == "0":
+            failures.append(f"the set {name} matches nothing: {expression}")
+            empty.add(name)
+    return empty
+
+
+def group_rows(design, block, corner, clocks, failures):
+    tree = Tree(block)
+    empty = group_sets(design, failures)
+    rows = []
+    details = []
+    for check in CHECKS[corner]:
+        side = "max" if check == "setup" else "min"
+        for label, definition, options in PATH_GROUPS:
+            title = f"{label} {check}"
+            missing = sorted(set(options[1::2]) & empty)
+            if missing:
+                failures.append(f"{title}: no path, since the set {' and '.join(missing)} is empty")
+                continue
+            try:
+                record = tcl(design, f"::clock_tree::group_worst {side} {{{' '.join(options)}}}")
+                if not record:
+                    raise Failure(f"{title}: the timer finds no path {' '.join(options)}")
+                record = parse_record(record)
+                cells, delay = data_path(design, record)
+                section, figures = path_section(design, block, tree, corner, clocks, check, record, title)
+            except Failure as error:
+                failures.append(str(error))
+                continue
+            rows.append((label, check, record, figures, cells, delay))
+            details += section + [""]
+    return rows, details
+
+
+def group_lines(rows):
+    header = ("group", "check", "slack", "clocks", "cells", "SL/L/R", "macros", "data", "common point",
+              "common cells", "uncommon cells", "uncommon ps", "CRPR", "startpoint", "endpoint")
+    table = [header]
+    for label, check, record, figures, cells, delay in rows:
+        slack, start, end, launch, capture, start_clock, end_clock, role, crpr = record
+        clock_text = (start_clock or "none") if start_clock == end_clock else \
+            f"{start_clock or 'none'} > {end_clock or 'none'}"
+        mix, others = flavour_mix(cells)
+        if figures.get("uncommon"):
+            launch_side, capture_side = figures["uncommon"]["launch"], figures["uncommon"]["capture"]
+            clock_figures = (figures["common"], str(figures["common_cells"]),
+                             f"{launch_side[0]}/{capture_side[0]}", f"{launch_side[1]:.1f}/{capture_side[1]:.1f}")
+        else:
+            clock_figures = ("-", "-", "-", "-")
+        table.append((label, check, f"{slack:+.1f}", clock_text, str(len(cells)), mix, others or "-", f"{delay:.1f}")
+                     + clock_figures + (f"{figures['crpr']:.1f}", plain(start), plain(end)))
+    widths = [max(len(row[column]) for row in table) for column in range(len(header))]
+    numeric = {2, 4, 7, 9, 10, 11, 12}
+    return ["  ".join(cell.rjust(width) if column in numeric else cell.ljust(width)
+                      for column, (cell, width) in enumerate(zip(row, widths))).rstrip() for row in table]
+
+
 def parse_record(record):
     values = record.split("|")
     if len(values) != 9:
@@ -522,8 +761,9 @@ def parse_record(record):
 
 parser = argparse.ArgumentParser(description="Reports each clock's register latency and tree levels, and the clock "
                                              "paths, common point and CRPR of the worst functional setup and hold "
-                                             "paths, at one corner. Exits 1 when a section cannot be computed and "
-                                             "2 on a missing input.")
+                                             "paths, at one corner, or with --groups the worst path of each path "
+                                             "group. Exits 1 when a section or group cannot be computed and 2 on a "
+                                             "missing input.")
 parser.add_argument("--stage", default="6_final")
 parser.add_argument("--results", default=RESULTS, help="the flow's results folder")
 parser.add_argument("--odb", help="database in place of the stage's")
@@ -534,13 +774,16 @@ parser.add_argument("--corner", default="slow", choices=CORNERS)
 parser.add_argument("--config", default="flow/config.mk", help="flow settings")
 parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 parser.add_argument("--out", help="report to write, by default in the variant's reports folder")
+parser.add_argument("--groups", action="store_true", help="in place of the clock-tree report, table the worst path "
+                                                          "of each path group with its clock paths and data path")
 arguments = parser.parse_args()
 
 results = os.path.normpath(arguments.results)
 variant = os.path.basename(results)
 out_path = arguments.out or os.path.join(os.path.dirname(os.path.dirname(os.path.dirname(os.path.dirname(results)))),
                                          "reports", "asap7", "pse", variant,
-                                         f"{arguments.stage}_clock_tree_{arguments.corner}.rpt")
+                                         f"{arguments.stage}_{'path_groups' if arguments.groups else 'clock_tree'}_"
+                                         f"{arguments.corner}.rpt")
 odb_path = arguments.odb or os.path.join(results, f"{arguments.stage}.odb")
 sdc_path = arguments.sdc or os.path.join(results, f"{arguments.stage}.sdc")
 stage_spef = os.path.join(results, f"{arguments.stage}.spef")
@@ -588,30 +831,44 @@ except (Failure, ValueError) as error:
     print(f"FAIL {arguments.corner}: {error}")
     sys.stdout.flush()
     os._exit(1)
-lines.append(f"clock tree of {arguments.stage} ({odb_path}) at the {arguments.corner} corner, functional mode "
-             f"(scan_en 0 on {sdc_path}), parasitics {parasitics}")
+lines.append(f"{'path groups' if arguments.groups else 'clock tree'} of {arguments.stage} ({odb_path}) at the "
+             f"{arguments.corner} corner, functional mode (scan_en 0 on {sdc_path}), parasitics {parasitics}")
 lines.append("")
 
-groups = register_section(design, block, arguments.corner, clocks, failures)
-latency, latency_figures = latency_lines(groups)
-levels, level_figures = level_lines(groups)
-lines += latency + [""] + levels + [""]
-path_lines, path_summary = paths(design, block, arguments.corner, clocks, failures)
-lines += path_lines
+if arguments.groups:
+    rows, details = group_rows(design, block, arguments.corner, clocks, failures)
+    lines.append("groups")
+    lines += [f"  {label}: {definition}" for label, definition, options in PATH_GROUPS]
+    lines.append("")
+    lines.append("worst path of each group (ps): cells and SL/L/R count the data path's cells from the launching one, "
+                 "data is its delay from the launch clock pin or input port, uncommon is launch/capture")
+    lines += group_lines(rows) + [""]
+    lines += details
+    for label, check, record, figures, cells, delay in rows:
+        lines.append(f"SUMMARY {arguments.corner} {check} {label} {record[0]:+.1f} ps")
+    verdict = "PATH GROUPS"
+else:
+    groups = register_section(design, block, arguments.corner, clocks, failures)
+    latency, latency_figures = latency_lines(groups)
+    levels, level_figures = level_lines(groups)
+    lines += latency + [""] + levels + [""]
+    path_lines, path_summary = paths(design, block, arguments.corner, clocks, failures)
+    lines += path_lines
 
-for clock in EXPECTED_CLOCKS:
-    if (clock, "all") in latency_figures:
-        low, mean, high = latency_figures[(clock, "all")]
-        gated = level_figures.get((clock, "gated"))
-        ungated = level_figures.get((clock, "ungated"))
-        lines.append(f"SUMMARY {arguments.corner} {clock}: latency {low:.1f} / {mean:.1f} / {high:.1f} ps, levels "
-                     f"{'%d to %d' % gated if gated else 'none'} gated and "
-                     f"{'%d to %d' % ungated if ungated else 'none'} ungated")
-for text in path_summary:
-    lines.append(f"SUMMARY {arguments.corner} {text}")
+    for clock in EXPECTED_CLOCKS:
+        if (clock, "all") in latency_figures:
+            low, mean, high = latency_figures[(clock, "all")]
+            gated = level_figures.get((clock, "gated"))
+            ungated = level_figures.get((clock, "ungated"))
+            lines.append(f"SUMMARY {arguments.corner} {clock}: latency {low:.1f} / {mean:.1f} / {high:.1f} ps, "
+                         f"levels {'%d to %d' % gated if gated else 'none'} gated and "
+                         f"{'%d to %d' % ungated if ungated else 'none'} ungated")
+    for text in path_summary:
+        lines.append(f"SUMMARY {arguments.corner} {text}")
+    verdict = "CLOCK TREE"
 for failure in failures:
     lines.append(f"FAIL {failure}")
-lines.append(f"CLOCK TREE {arguments.corner} {'FAIL' if failures else 'DONE'}")
+lines.append(f"{verdict} {arguments.corner} {'FAIL' if failures else 'DONE'}")
 text = "\n".join(lines) + "\n"
 os.makedirs(os.path.dirname(out_path) or ".", exist_ok=True)
 with open(out_path, "w") as out:

@@ -1,6 +1,7 @@
 import argparse
 import os
 import re
+import shutil
 import subprocess
 import sys
 import tempfile
@@ -45,7 +46,29 @@ def disconnected_leaf(arguments, folder):
     return ["--odb", path], f"input of {name} disconnected"
 
 
-FAULTS = [("missing_spef", missing_spef), ("disconnected_leaf", disconnected_leaf)]
+# the heap offset registers get other names, so that path group matches nothing
+def renamed_offset(arguments, folder):
+    db = odb.dbDatabase.create()
+    odb.read_db(db, os.path.join(arguments.results, f"{arguments.stage}.odb"))
+    block = db.getChip().getBlock()
+    renamed = [inst for inst in block.getInsts() if re.search(r"u_heap_writer\.offset_q", plain(inst.getName()))]
+    if not renamed:
+        raise RuntimeError("the database has no heap offset register")
+    for inst in renamed:
+        inst.rename(inst.getName().replace("offset_q", "offset_value"))
+    path = os.path.join(folder, "renamed.odb")
+    odb.write_db(db, path)
+    odb.dbDatabase.destroy(db)
+    extra = ["--odb", path, "--groups"]
+    # a copy of the stage's SPEF, since the report refuses one older than the database
+    spef = os.path.join(arguments.results, f"{arguments.stage}.spef")
+    if os.path.isfile(spef):
+        shutil.copyfile(spef, os.path.join(folder, "renamed.spef"))
+        extra += ["--spef", os.path.join(folder, "renamed.spef")]
+    return extra, f"{len(renamed)} heap offset registers renamed"
+
+
+FAULTS = [("missing_spef", missing_spef), ("disconnected_leaf", disconnected_leaf), ("renamed_offset", renamed_offset)]
 
 parser = argparse.ArgumentParser(description="Runs the clock-tree report on damaged copies of its inputs. Each damage "
                                              "must fail it, and it must finish on the clean input.")
@@ -59,11 +82,12 @@ arguments = parser.parse_args()
 missed = []
 os.makedirs(arguments.scratch, exist_ok=True)
 with tempfile.TemporaryDirectory(prefix="clock_tree_faults_", dir=arguments.scratch) as folder:
-    code, lines = run_check(arguments, [], os.path.join(folder, "clean.rpt"))
-    print(f"clean inputs: exit {code}")
-    if code != 0:
-        print("\n".join(f"    {line}" for line in lines[:5]))
-        missed.append("clean")
+    for name, extra in (("clean", []), ("clean_groups", ["--groups"])):
+        code, lines = run_check(arguments, extra, os.path.join(folder, f"{name}.rpt"))
+        print(f"{name} inputs: exit {code}")
+        if code != 0:
+            print("\n".join(f"    {line}" for line in lines[:5]))
+            missed.append(name)
     for name, damage in FAULTS:
         try:
             extra, what = damage(arguments, folder)

@@ -35,7 +35,7 @@ def lines_of(output, check):
     if start is None:
         return []
     stop = next((index for index in range(start + 1, len(lines)) if not lines[index].startswith(" ")), len(lines))
-    return lines[start:stop][:8]
+    return lines[start:stop][:16]
 
 
 def plain(name):
@@ -287,6 +287,49 @@ def fill_leaf(arguments, folder):
     return ["--odb", path], what, None, None
 
 
+def fill_gate_leaves(arguments, folder):
+    code, verdicts, output = run_check(arguments, [], "eco_room")
+    places = []
+    for line in lines_of(output, "eco_room"):
+        match = re.match(r"^\s+(.+?), ECO stage: default .*?, room (-?\d+); .*; "
+                         r"gate-clone leaves within [\d.]+ um: (.+)$", line)
+        if match and match.group(3) != "none":
+            places.append((int(match.group(2)), match.group(1), [entry.rsplit(" ", 1)[0]
+                                                                 for entry in match.group(3).split(", ")]))
+    if not places:
+        raise RuntimeError(f"eco_room names no gate-clone leaf within reach on the clean input (exit {code})")
+    room, place, names = min(places)
+
+    # every gate-clone leaf within reach of the place gets clones beyond the cluster size
+    db, block = open_copy(stage_odb(arguments))
+    added = 0
+    for name in names:
+        leaf = block.findNet(name)
+        if leaf is None:
+            raise RuntimeError(f"{name} is not in the database")
+        sinks = [iterm for iterm in leaf.getITerms() if iterm.getMTerm().getName() == "CLK"]
+        gate = next(iterm.getInst() for iterm in sinks if iterm.getInst().getMaster().getName().startswith("ICG"))
+        driver = next(iterm.getInst() for iterm in leaf.getITerms() if iterm.isOutputSignal())
+        x, y = driver.getLocation()
+        for index in range(CLUSTER_SIZE + 1 - len(sinks)):
+            inst = odb.dbInst_create(block, gate.getMaster(), f"eco_room_gate_{added}")
+            added += 1
+            inst.setLocation(x, y)
+            inst.setPlacementStatus("PLACED")
+            inst.findITerm("CLK").connect(leaf)
+            for iterm in inst.getITerms():
+                if iterm.getSigType() in ("POWER", "GROUND"):
+                    supply = block.findNet("VDD" if iterm.getSigType() == "POWER" else "VSS")
+                    if supply is not None:
+                        iterm.connect(supply)
+    path = os.path.join(folder, "full_gate_leaves.odb")
+    odb.write_db(db, path)
+    odb.dbDatabase.destroy(db)
+    what = (f"{added} clock-gate clones added to the {len(names)} gate-clone leaves within reach of {place}, "
+            f"each filled beyond the cluster size of {CLUSTER_SIZE}")
+    return ["--odb", path], what, None, f"{place}: the default rule"
+
+
 def log_copy(folder, name, text):
     path = os.path.join(folder, name)
     with open(path, "w") as copy:
@@ -377,6 +420,7 @@ FAULTS = [
     ("delayed_port_clock", "port_clock", delay_port_register),
     ("delayed_prefix_path", "prefix_to_mask", delay_prefix_path),
     ("full_leaf", "eco_room", fill_leaf),
+    ("full_gate_leaves", "eco_room", fill_gate_leaves),
     ("overflow_line", "overflow", overflow_line),
     ("missing_table", "overflow", drop_table),
     ("stale_log", "overflow", stale_log),
