@@ -230,3 +230,23 @@ sign-off's ``placed_cells`` counts (95,901 for the base in run 14).
      - 14,497 um2
      - 95,760
      - r14_release.rst
+   * - 15
+     - release 1.0's base, ``make signoff-base`` from a clean checkout of 2d8eca0 beside the locked files: exit status 0 in 2 h 22 min, 38.9 GB; SIGNOFF PASS (29 checks, the lock judged, every figure equal to ``runs/signoff.csv``); final database ``e8622b44…`` against ``8780f0f0…`` in runs 11 to 14; then timed with the speed grade's constraints (readout -12.0 ps at SS)
+     - +16.4 ps (sign-off, SS); -12.0 ps at the grade's clocks
+     - 0
+     - +1.4 ps (sign-off, FF)
+     - 0
+     - 0; sign-off's routing, drc and lvs pass
+     - 14,483 um2
+     - 95,633
+     - r15_grade_reading.rst
+   * - 15, grade
+     - speed grade pse_8800 to global route, release 1.0's settings against SLVT tree buffers with a 10 ps setup margin (the latter taken to run 16)
+     - +0.1 ps and +7.5 ps (global route, flow)
+     - 0
+     - hold repaired to +10 ps margin
+     - 0 (13.74%, 13.73%)
+     - not run
+     -
+     - 88,680 placed before the tree
+     - r15_grade_reading.rst

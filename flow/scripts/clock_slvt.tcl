@@ -1,8 +1,8 @@
 # tree buffers to SLVT
 # Every path between two registers carries the 5% derate on the uncommon part of its two clock
-# paths, about 20 ps of the grade's setup at SS with release 1.0's LVT tree. The tree's buffers
-# take the SLVT cell of the same size here, which keeps the tree's shape and balance and shortens
-# its insertion, and the project's own clock steps follow on the faster tree.
+# paths, about 28 ps at SS on release 1.0's worst internal path, whose branches part at the root.
+# The tree's buffers take the SLVT cell of the same size here, which keeps the tree's shape and
+# balance and shortens its insertion, and the project's own clock steps follow on the faster tree.
 set block [ord::get_db_block]
 set swapped 0
 foreach inst [$block getInsts] {
