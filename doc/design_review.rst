@@ -308,3 +308,109 @@ that covers it.
        and the run records say what ran beside each.
      - run records from r07 on
      - covered
+
+Speed grade
+-----------
+
+Rows G1 to G4 are the faults found in the review of the speed grade's plan
+(core_clk at 909.09 ps), and rows R18 to R21 those found in the review of
+release 1.0 as it was released, which the grade's work covers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 6 28 18 6
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - G1
+     - Port budgets scaled with the period would have cut the outside
+       delays to 408, 456 and 999 ps, which takes 12, 14 and 31 ps from the
+       neighbours while the block's own share grows.
+     - high
+     - The grade keeps release 1.0's outside delays (420, 470 and 1,030 ps),
+       so its port paths lose the whole 28.4 ps (56.8 ps on the register
+       port).
+     - sign-off's port budgets on the grade; the port groups in run r15's
+       reading (input +71.6 ps, output +92.5 ps, register port +112.1 ps
+       in and +578.8 ps out at SS on release 1.0's layout)
+     - covered for the reading; the grade's sign-off is open
+   * - G2
+     - An edit of a shared RTL, constraint, flow setting or hook script
+       changes release 1.0's base database, and an RTL parameter can stop
+       the ECO patches from applying.
+     - high
+     - The grade has its own design description, constraints and flow
+       settings (``flow/pse_8800.mk`` includes release 1.0's and overrides
+       it), and its one script of its own (``clock_slvt.tcl``) is new. The
+       shared scripts that changed are the ``Makefile`` (paths by grade),
+       the project's checks and the views script (a grade's constraints by
+       name), none of which the flow reads.
+     - ``make -n`` of release 1.0's flow and ECO targets prints the same
+       commands as before; run r15 rebuilt the base with its figures equal
+       to ``runs/signoff.csv``; a rebuild of all three revisions is open
+     - open
+   * - G3
+     - One ``make signoff`` of six revisions takes over seven hours, and two
+       detailed routes of 37 GB do not fit the 47 GB machine.
+     - medium
+     - ``make signoff`` builds release 1.0 and ``make signoff GRADE=8800``
+       the grade, in ``build/pse`` and ``build/pse_8800``. A detailed route
+       or a sign-off runs alone.
+     - wall time and peak memory in each run record (r15: 2 h 22 min,
+       38.9 GB)
+     - covered
+   * - G4
+     - A late clock on input port registers costs nearly all its gain in
+       hold buffers, since input hold at FF is the block's tightest (+1.4 ps)
+       and the tree is about 1.5 times slower at SS than at FF.
+     - medium
+     - No late clock on input port registers. Useful skew only inside the
+       readout and crossbar and at output registers, within 5% of the
+       period. The grade's first run uses none.
+     - hold at FF and the port-register check on the grade
+     - open
+   * - R18
+     - The routing stage's first trim session printed -871.3 ps of setup
+       after its 18 hold swaps, while a fresh session read +16.4 ps on the
+       written database. That session chooses the swaps.
+     - medium
+     - Open.
+     - run r15 repeats the figure on the same database
+     - open
+   * - R19
+     - Every release run judged the lock as not applicable, because its
+       clean clone had no locked files beside it.
+     - medium
+     - Release and record runs clone the checkout beside the locked files.
+     - run r15: ``PASS lock 3 of 3 items passed``
+     - covered
+   * - R20
+     - ECO 2's new flops hang on leaves that clock only clock-gate clones,
+       which ``eco_room`` did not measure.
+     - low
+     - ``eco_room`` now measures every leaf that the ECO stage may choose,
+       under its default and register rules, counting every sink, and a
+       fault case fills the gate-clone leaves beyond the cluster size. On
+       release 1.0's base the default rule's gate-clone leaves clock 7 to
+       11 ps earlier at FF than the register rule's. The grade's default
+       waits for its ECO 2 trial of both rules.
+     - ``eco_room`` on run r15's database: pass, 359 leaves on ``core_clk``
+       and 4 on ``cfg_clk`` as the stage sees them
+     - open
+   * - R21
+     - A clean rebuild of release 1.0 on another machine passed with equal
+       figures but another SHA-256 for the base database, and 2 um more wire
+       in ECO 1 plus 2.
+     - low
+     - Run r15 on this machine equals that rebuild at every one of its 11
+       stage hashes, and a rerun of the final stage at a path as long as
+       run r14's gave the same hash. Runs r11 to r14 recorded the final hash
+       only, so the difference is placed in the installed tools of their
+       machine image, not found stage by stage. Run records now give every
+       stage's hash.
+     - run r15 (``runs/r15_grade_reading.rst``)
+     - covered

@@ -35,8 +35,13 @@ All three also pass with `--release` in the same clone, one sign-off at a
 time after it (28, 29 and 29 checks, the record check comparing
 `runs/signoff.csv`).
 
-The base repeats run r11, which froze it, to the bit: its final database
-has the same SHA-256 in runs r11, r12, r13 and r14, on two machines. Setup is
+The base repeats run r11, which froze it, to the bit on one machine image:
+its final database has the same SHA-256 in runs r11, r12, r13 and r14, on
+two machines of that image. On the current image, run r15 and a clean
+rebuild on a second machine give `e8622b44…` at every stage alike, with
+every sign-off figure equal to `runs/signoff.csv`, so across images the
+figures hold but not the hashes
+([runs/r15_grade_reading.rst](runs/r15_grade_reading.rst)). Setup is
 +16.4 ps at SS, hold +11.5, +8.9 and +1.4 ps at SS, TT and FF, the worst
 slew 0.2806 ns against 0.32, and the static drop 1.41% on VDD and 1.16% on
 VSS. Its floorplan, pins, macros, power grid and clock tree are frozen for
