@@ -378,9 +378,16 @@ release 1.0 as it was released, which the grade's work covers.
        after its 18 hold swaps, while a fresh session read +16.4 ps on the
        written database. That session chooses the swaps.
      - medium
-     - Open.
-     - run r15 repeats the figure on the same database
-     - open
+     - The figure is minus the clock arrival at a clock load pin without a
+       check, which OpenSTA's incremental worst slack kept after the trial
+       swaps. The swaps rest on pin slacks and were right. The grade's copy
+       of the session reads its figures after a full update and stops with
+       FLW-0989 if reading the SPEF again moves them. Release 1.0 keeps its
+       script, whose swaps the change would move (R21).
+     - run r15's routed base: the grade's session closes at +16.4 ps and
+       +2.1 ps, equal to a fresh session with the same swaps; FLW-0989 stops
+       the incremental reading (-871.3 ps)
+     - covered on release 1.0's database; the grade's runs are open
    * - R19
      - Every release run judged the lock as not applicable, because its
        clean clone had no locked files beside it.
@@ -406,11 +413,13 @@ release 1.0 as it was released, which the grade's work covers.
        figures but another SHA-256 for the base database, and 2 um more wire
        in ECO 1 plus 2.
      - low
-     - Run r15 on this machine equals that rebuild at every one of its 11
-       stage hashes, and a rerun of the final stage at a path as long as
-       run r14's gave the same hash. Runs r11 to r14 recorded the final hash
-       only, so the difference is placed in the installed tools of their
-       machine image, not found stage by stage. Run records now give every
+     - Run r15 equals that rebuild at all 11 of its stage hashes. Against
+       run r10's record the first stage that differs is the routing
+       stage's trim, which took other flavours for two chain links, because
+       the trim orders links and candidates by handle text, that is by
+       object address. The README states that the hashes hold on one
+       machine image and the figures across images. Release 1.0 keeps its
+       script. The grade's copy sorts by name, and run records give every
        stage's hash.
      - run r15 (``runs/r15_grade_reading.rst``)
      - covered

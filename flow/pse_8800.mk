@@ -1,6 +1,13 @@
 # speed grade pse_8800: release 1.0's settings with core_clk at 909.09 ps and cfg_clk at 1,818.18 ps
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
+# The grade runs release 1.0's hook scripts from a copy with its own patches (flow/pse_8800),
+# so that release 1.0's files keep giving its databases.
+export PSE_FLOW := $(shell mkdir -p $(PSE_ROOT)/build/pse_8800 && $(PSE_ROOT)/flow/pse_8800/scripts.sh)
+ifeq ($(PSE_FLOW),)
+$(error the speed grade's patched scripts could not be written)
+endif
+
 # synthesis
 export SDC_FILE = $(PSE_ROOT)/constraints/pse_8800_flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 909.09

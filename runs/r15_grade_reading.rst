@@ -72,16 +72,51 @@ cores, 47 GB) that first showed the difference:
      - ``71249801c704ee5e``
      - not given
 
-Runs r11 to r14 recorded the final database's hash only, so the first stage
-that differs from them cannot be found from the records. The clone's path is
-not the cause: the final stage, run again from run r15's ``5_route.odb`` in
-a clone at a path of the same length as run r14's, wrote the same
-``e8622b44…``. The flow and its inputs are the same commit, so the
-difference lies in the installed tools of the machine image that ran runs
-r11 to r14, which is no longer available here. The bit-for-bit claim
-therefore holds between runs on one machine image. Across images the
-figures hold, as sign-off's record check shows, and the stage hashes above
-are now the reference that a later rebuild is compared with stage by stage.
+Runs r11 to r14 recorded the final database's hash only, but run r10's
+record keeps the routing stage's trim line, and that is where the rebuilds
+part:
+
+::
+
+   run r10  [INFO FLW-0981] cfg_clk chain trimmed on extracted parasitics, offset from core_clk 13.0 to 5.9 ps slow, -6.9 to -9.2 ps fast
+   run r15  [INFO FLW-0981] cfg_clk chain trimmed on extracted parasitics, offset from core_clk 13.0 to 6.1 ps slow, -6.9 to -9.0 ps fast
+
+The offset before the trim is the same, and the trim took other flavours for
+two chain links (``cfg_clk_delay_1`` SLVT, ``cfg_clk_delay_2`` RVT). The trim
+session (``flow/scripts/cfg_trim.tcl``) orders the chain links and its swap
+candidates with ``lsort`` on the database handles, whose text is the
+object's address. Addresses move with the heap, which the tool build, the
+environment and even the script's length change: a copy of the script with
+100 more bytes of comment took the links in another order on the same
+database. The clone's path is not the cause, since the final stage, run
+again from run r15's ``5_route.odb`` at a path as long as run r14's, wrote
+the same ``e8622b44…``. The bit-for-bit claim therefore holds between runs
+on one machine image, where the tools and the environment are the same.
+Across images the figures hold, as sign-off's record check shows, but for
+the ``cfg_clk`` register mean, which is not among them (+6.0 and -9.0 ps at
+SS and FF here, +5.7 and -9.2 ps in run r14). Release 1.0 keeps its script,
+since sorting by name would change its databases. The speed grade's copy
+sorts by name. The stage hashes above are the reference that a later
+rebuild of release 1.0 is compared with, stage by stage.
+
+Routing stage's closing figure
+------------------------------
+
+Run r15's trim session repeated run r11's figure, ``setup -871.3 ps at the
+slow corner`` after its 18 hold swaps, while a fresh session on the same
+database with the same swaps read +16.4 ps of setup and +2.1 ps of hold. The
+figure is minus the clock arrival at ``clkload47/Y``, a clock load pin with
+no check. After the trial swaps, OpenSTA's incremental worst slack kept that
+pin with a required time of zero. Pin slacks, path reports and a full update
+in the same session read correctly, and reading the SPEF again changed
+nothing, so no parasitics were lost. The swaps rest on pin slacks and path
+ends and were not affected. The grade's copy of the session
+(``flow/pse_8800/cfg_trim.patch``) reads its figures after a full update and
+stops with FLW-0989 when reading the SPEF again moves them. On run r15's
+database, with the links and candidates ordered by name as well, it closes
+at +16.4 ps and +2.1 ps, equal to a fresh session's, with the same 18 swaps
+and trim (``13.0 to 6.1 ps slow, -6.9 to -9.0 ps fast``) as run r15, and the check stops a session that keeps the incremental
+reading (``figures ... moved ...: setup -871.3 ps ..., then setup 16.4 ps``).
 
 The grade's constraints on release 1.0's layout
 -----------------------------------------------
