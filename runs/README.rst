@@ -250,3 +250,13 @@ sign-off's ``placed_cells`` counts (95,901 for the base in run 14).
      -
      - 88,680 placed before the tree
      - r15_grade_reading.rst
+   * - 16
+     - speed grade pse_8800, first routed base from a clean checkout of 6fec7a8 (SLVT tree buffers, 10 ps setup margin): ``make GRADE=8800 signoff-base`` 1 h 45 min, 38.5 GB, exit status 2; SIGNOFF FAIL on hold at FF (one SRAM's inputs behind a 240 um clock feed), two slews (that feed, a 294 um scan link) and the missing record row
+     - +23.6 ps (sign-off, SS)
+     - 0
+     - -17.3 ps (sign-off, FF, 230 endpoints)
+     - 0
+     - 0; sign-off's routing, drc and lvs pass
+     - 14,470 um2
+     - 95,512
+     - r16_grade_first.rst
