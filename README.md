@@ -61,8 +61,8 @@ customer's approval, so the base and ECO 1 both ship
 
 Still open: the ECO patch
 hangs a new flop on the emptiest leaf by register count, and in ECO 2 those
-were leaves that clock only clock-gate clones, which sign-off accepts but
-`eco_room` does not measure; `ECO_LEAF_CHOICE=register` takes register
+were leaves that clock only clock-gate clones, which sign-off accepts
+(`eco_room` now measures them, and finds room); `ECO_LEAF_CHOICE=register` takes register
 leaves instead, and its trial also passes sign-off with more hold delay
 cells, so the default stands ([runs/r11_eco.rst](runs/r11_eco.rst)). ECO 1
 leaves the `cfg_clk` register mean 10.7 ps before `core_clk`'s at FF, 0.7 ps
@@ -76,6 +76,28 @@ Run r10, the same flow without the slew split, failed sign-off on the slew
 of one 105-pin net (0.342 ns at FF). The routing stage now splits every net
 whose extracted slew comes within 10% of the limit, and routes only the
 changed nets again ([runs/r10_rebuild.rst](runs/r10_rebuild.rst)).
+
+### Speed grade pse_8800 (release 1.1)
+
+**The speed grade is not signed off.** It runs `core_clk` at 1.1 GHz
+(909.09 ps) and `cfg_clk` at 550 MHz for DDR5-8800 fabrics, with release
+1.0's RTL, outline, pins, macros and outside delays, and its own
+constraints (`constraints/pse_8800_*.sdc`), design description
+(`design_8800.json`), flow settings over release 1.0's (`flow/pse_8800.mk`,
+with patched copies of two hook scripts from `flow/pse_8800/`) and sign-off
+configurations (`signoff/pse_8800*.toml`). `make signoff GRADE=8800` builds
+its three revisions in `build/pse_8800`.
+
+Timed with the grade's constraints, release 1.0's layout misses only in the
+readout (-12.0 ps at SS) and every port group keeps at least 71.6 ps
+([runs/r15_grade_reading.rst](runs/r15_grade_reading.rst)). The first routed
+base, run r16, meets setup at +23.6 ps at SS but fails sign-off on hold at
+FF (-17.3 ps at the inputs of one SRAM whose clock feed came out slower
+than the tree stage estimated) and on two slews, that feed and a 294 um scan
+link ([runs/r16_grade_first.rst](runs/r16_grade_first.rst)). Its ECOs and
+views have not been built. Release 1.0 is unchanged: run r15 rebuilt its
+base beside the locked files with every figure equal to
+`runs/signoff.csv`.
 
 ## Targets and results
 
