@@ -291,5 +291,25 @@ analysis has been run on this block. Integration should time the block flat
 at FF once the chip's clock is built, and keep the skew between the block's
 two clock pins within the 20 ps stated above.
 
+Speed grade for DDR5-8800
+-------------------------
+
+A second speed grade, pse_8800, runs ``core_clk`` at 909.09 ps (1.1 GHz)
+and ``cfg_clk`` at 1,818.18 ps, divided from the same root with the same
+phase rule and pin-to-pin skew as above. Its function, registers, outline,
+pins, pin order and macros are release 1.0's, and the chip keeps the
+outside delays that these notes give (420, 470 and 1,030 ps), so the
+neighbours' budgets do not change and the block's own share shrinks by
+28.4 ps, or 56.8 ps on the AXI4-Lite port. Its static drop is figured with
+the macro power scaled by the clock (6.2, 5.2 and 2.1 mW), 1.48% in its
+first routed base against the same 3% (run r16).
+
+The grade is not signed off and has no views yet. Its first routed base
+(run r16) misses hold at FF by 17.3 ps at one SRAM's inputs and the slew
+limit on two pins, and its ECO revisions have not been built. The views of
+its three revisions will come from ``make views GRADE=8800
+REVISION=base|eco1|eco2`` into ``build/views/pse_8800``, with the grade's
+functional constraints, once they pass.
+
 A figure in these notes is a limit unless a run
 or database is named with it.
