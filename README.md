@@ -193,6 +193,14 @@ off. A sign-off run needs up to 19 GB and a detailed route about 37 GB, so
 on a 47 GB machine run one sign-off at a time and none beside a detailed
 route.
 
+Every target above takes `GRADE=8800` for the speed grade, which builds in
+`build/pse_8800` with `flow/pse_8800.mk` and signs off with
+`signoff/pse_8800*.toml`, for example `make signoff GRADE=8800
+SIGNOFF_FLAGS=--record` (its first passing run writes the grade's rows of
+`runs/signoff.csv`) or `make views GRADE=8800 REVISION=eco1`. Without
+`GRADE` every command is release 1.0's as before. `scripts/clock_tree.py
+--groups` tables the worst path of each path group with its clock paths.
+
 ## Layout of the repository
 
 | folder | contents |
