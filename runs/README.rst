@@ -260,3 +260,13 @@ sign-off's ``placed_cells`` counts (95,901 for the base in run 14).
      - 14,470 um2
      - 95,512
      - r16_grade_first.rst
+   * - 17
+     - speed grade with release 1.0's LVT tree and the 10 ps margin, from run r16's placement (working checkout, ``g2`` variant): global route +11.3 ps; extracted setup +35.7 ps, hold at FF -4.2 ps after 161 swaps, one clock feed at 312 ps; the routing stage stopped on unrouted nets after a split that changed nothing
+     - +35.7 ps (extracted, trim session)
+     - 0
+     - -4.2 ps (extracted, FF)
+     - 0
+     - stopped before the detailed route's check passed
+     -
+     -
+     - r17_grade_lvt_tree.rst
