@@ -345,8 +345,8 @@ release 1.0 as it was released, which the grade's work covers.
      - high
      - The grade has its own design description, constraints and flow
        settings (``flow/pse_8800.mk`` includes release 1.0's and overrides
-       it), and its one script of its own (``clock_slvt.tcl``) is new. The
-       shared scripts that changed are the ``Makefile`` (paths by grade),
+       it), and its script changes are patches on a copy
+       (``flow/pse_8800/``). The shared scripts that changed are the ``Makefile`` (paths by grade),
        the project's checks and the views script (a grade's constraints by
        name), none of which the flow reads.
      - ``make -n`` of release 1.0's flow and ECO targets prints the same

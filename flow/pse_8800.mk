@@ -13,8 +13,8 @@ export SDC_FILE = $(PSE_ROOT)/constraints/pse_8800_flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 909.09
 
 # clock tree
-# the tree's buffers in SLVT ahead of release 1.0's steps after the tree (clock_slvt.tcl)
-export POST_CTS_TCL = $(PSE_FLOW)/clock_slvt.tcl
+# Release 1.0's LVT tree stays: with SLVT buffers (run r16) the routed setup was 12 ps less and
+# hold at FF 13 ps worse than with it (run r17).
 # Repair aims 10 ps past zero at the tree and global route, since release 1.0 lost 1.6 ps of
 # setup from the tree's estimate to sign-off and the grade starts 28 ps shorter.
 export SETUP_SLACK_MARGIN = 10

@@ -208,7 +208,7 @@ Plan of the grade's first run
 -----------------------------
 
 * The tree's buffers take the SLVT cell of the same size after the tree is
-  built (``flow/scripts/clock_slvt.tcl``), which shortens the uncommon
+  built (``clock_slvt.tcl`` of commit 6fec7a8, dropped after run r17), which shortens the uncommon
   clock paths that carry the derate.
 * Repair aims 10 ps past zero at the tree and at global route
   (``SETUP_SLACK_MARGIN``), so that the readout's RVT cones take faster
