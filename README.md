@@ -94,8 +94,14 @@ readout (-12.0 ps at SS) and every port group keeps at least 71.6 ps
 base, run r16, meets setup at +23.6 ps at SS but fails sign-off on hold at
 FF (-17.3 ps at the inputs of one SRAM whose clock feed came out slower
 than the tree stage estimated) and on two slews, that feed and a 294 um scan
-link ([runs/r16_grade_first.rst](runs/r16_grade_first.rst)). Its ECOs and
-views have not been built. Release 1.0 is unchanged: run r15 rebuilt its
+link ([runs/r16_grade_first.rst](runs/r16_grade_first.rst)). Run r17,
+with release 1.0's LVT tree, which the grade now keeps, read +35.7 ps of
+setup and -4.2 ps of hold at FF on the extracted layout, and its routing
+stage stopped on unrouted nets when the slew split, whose only listed net
+was a clock feed, changed nothing
+([runs/r17_grade_lvt_tree.rst](runs/r17_grade_lvt_tree.rst)). The split's
+handling of clock feeds and single-load nets is the next change. Its ECOs
+and views have not been built. Release 1.0 is unchanged: run r15 rebuilt its
 base beside the locked files with every figure equal to
 `runs/signoff.csv`.
 
