@@ -64,6 +64,23 @@ A third variant, ``g3``, raised ``SLEW_MARGIN`` to 30 from placement on.
 Its tree stage then hung one SRAM on a feed of 359 um and another on 231 um
 behind a BUFx4, so it was stopped at global route.
 
+Split trial on run r16's database
+---------------------------------
+
+A stronger tap cannot mend a long feed. On run r16's extracted parasitics
+the feed of ``u_channel1.u_back.u_length_page.g_bank[0]`` leaves its BUFx6f
+tap at 42 ps of slew and reaches the macro's buffer at 360.6 ps, and the
+timer gave 340.8, 336.3 and 332.7 ps for a BUFx12f, BUFx16f and BUFx24 on
+the same wire. A trial split that puts a buffer at the midpoint of every
+listed net with one load (a copy of the tap's cell on a clock feed, and
+``PSE_SLEW_BUFFER`` on a signal net) placed both of run r16's buffers with
+at most 0.3 um of legalisation, but the routing of the changed nets (36
+minutes, 37.2 GB) stopped with 32 router violations, all M1 and M2 spacing
+between the top-level clock nets (``clknet_0_core_clk_regs``,
+``clknet_0_cfg_clk``) and the rails, none on a changed net. Its cause was
+not found, so the trial is not part of the grade's scripts, and no slew or
+hold after it was measured.
+
 Next
 ----
 
