@@ -13,3 +13,22 @@ unset_case_analysis [get_ports scan_en]
 # functional period would only make repair build a fast scan enable tree, so the flow drops that check here.
 # Hold stays, and sign-off times scan_en in both of its own modes.
 set_false_path -setup -from [get_ports scan_en]
+
+# SRAM inputs: the tree stage sets each SRAM's clock about 25 ps before the register mean on placement estimates, and
+# extraction moved it by up to 16 ps (run r17: from 15.9 to 7.1 ps early at FF on one heap bank, whose inputs then
+# missed hold by 7.2 ps against the flow's 10 ps margin). The flow therefore repairs hold at the SRAMs' inputs 20 ps
+# past sign-off's 8 ps, by a hold uncertainty on their clock pins; their setup has over 350 ps of room (run r17).
+# Sign-off's constraints are the functional file's alone.
+set sram_clock_pins {}
+foreach sram_cell [get_cells -hierarchical -filter "ref_name =~ fake*"] {
+  foreach sram_pin {clk wclk rclk} {
+    set pin [get_pins -quiet [get_full_name $sram_cell]/$sram_pin]
+    if {[llength $pin] > 0} {
+      lappend sram_clock_pins $pin
+    }
+  }
+}
+if {[llength $sram_clock_pins] != 24} {
+  error "the SRAM hold margin found [llength $sram_clock_pins] SRAM clock pins, not 24"
+}
+set_clock_uncertainty -hold 28 $sram_clock_pins
