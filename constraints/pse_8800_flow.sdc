@@ -15,20 +15,21 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 
 # SRAM inputs: the tree stage sets each SRAM's clock about 25 ps before the register mean on placement estimates, and
-# extraction moved it by up to 16 ps (run r17: from 15.9 to 7.1 ps early at FF on one heap bank, whose inputs then
-# missed hold by 7.2 ps against the flow's 10 ps margin). The flow therefore repairs hold at the SRAMs' inputs 20 ps
+# extraction moved it by up to 17 ps (run r17: from 15.9 to 7.1 ps early at FF on one heap bank, whose inputs then
+# missed hold by 7.2 ps, 18.8 ps below their slack at global route). The flow therefore repairs hold at the SRAMs' inputs 20 ps
 # past sign-off's 8 ps, by a hold uncertainty on their clock pins; their setup has over 350 ps of room (run r17).
 # Sign-off's constraints are the functional file's alone.
-set sram_clock_pins {}
-foreach sram_cell [get_cells -hierarchical -filter "ref_name =~ fake*"] {
-  foreach sram_pin {clk wclk rclk} {
-    set pin [get_pins -quiet [get_full_name $sram_cell]/$sram_pin]
-    if {[llength $pin] > 0} {
-      lappend sram_clock_pins $pin
+# The names are the grade's own: the flow reads this file at the top level, beside its hook scripts' variables.
+set pse_8800_sram_clocks {}
+foreach pse_8800_sram [get_cells -hierarchical -filter "ref_name =~ fake*"] {
+  foreach pse_8800_sram_pin {clk wclk rclk} {
+    set pse_8800_found [get_pins -quiet [get_full_name $pse_8800_sram]/$pse_8800_sram_pin]
+    if {[llength $pse_8800_found] > 0} {
+      lappend pse_8800_sram_clocks $pse_8800_found
     }
   }
 }
-if {[llength $sram_clock_pins] != 24} {
-  error "the SRAM hold margin found [llength $sram_clock_pins] SRAM clock pins, not 24"
+if {[llength $pse_8800_sram_clocks] != 24} {
+  error "the SRAM hold margin found [llength $pse_8800_sram_clocks] SRAM clock pins, not 24"
 }
-set_clock_uncertainty -hold 28 $sram_clock_pins
+set_clock_uncertainty -hold 28 $pse_8800_sram_clocks
