@@ -18,3 +18,13 @@ export ABC_CLOCK_PERIOD_IN_PS = 909.09
 # Repair aims 10 ps past zero at the tree and global route, since release 1.0 lost 1.6 ps of
 # setup from the tree's estimate to sign-off and the grade starts 28 ps shorter.
 export SETUP_SLACK_MARGIN = 10
+
+# routing: hold delay cells on the extracted layout
+# The trim sessions list the hold endpoints that their threshold swaps leave under their goal,
+# and the routing stage puts delay cells ahead of each (flow/pse_8800/slew_split.patch): run r18's
+# wire from scan_in[2]'s buffer to its chain's first flop read 57.4 ps at global route and 27.2 ps
+# extracted, and missed hold at FF by 12.8 ps. A BUFx2 RVT hold buffer of run r17 gave 14.2 ps at FF, here
+# counted as 10, and each is allowed 30 ps of the endpoint's setup at SS.
+export PSE_HOLD_DELAY_CELL = BUFx2_ASAP7_75t_R
+export PSE_HOLD_DELAY_PS = 10
+export PSE_HOLD_DELAY_SETUP_PS = 30

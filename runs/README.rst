@@ -270,3 +270,13 @@ sign-off's ``placed_cells`` counts (95,901 for the base in run 14).
      -
      -
      - r17_grade_lvt_tree.rst
+   * - 18
+     - speed grade pse_8800 from a clean clone of 5dbca73 with a flow-only hold margin of 20 ps at the SRAM clock pins: ``make signoff GRADE=8800 SIGNOFF_FLAGS=--record``; the base's SIGNOFF FAIL rests on one hold path (scan port ``scan_in[2]`` to its chain's first flop, -12.8 ps at FF) and on two pending rows with nothing left to hold open; every project check passes
+     - +27.4 ps (sign-off, SS)
+     - 0
+     - -12.8 ps (sign-off, FF, 1 endpoint)
+     - 0 (13.86%)
+     - 0; sign-off's routing, drc and lvs pass
+     - 14,619 um2
+     - 97,447 (97,715 with tie cells)
+     - r18_grade_sram_hold.rst

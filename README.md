@@ -84,7 +84,7 @@ changed nets again ([runs/r10_rebuild.rst](runs/r10_rebuild.rst)).
 1.0's RTL, outline, pins, macros and outside delays, and its own
 constraints (`constraints/pse_8800_*.sdc`), design description
 (`design_8800.json`), flow settings over release 1.0's (`flow/pse_8800.mk`,
-with patched copies of two hook scripts from `flow/pse_8800/`) and sign-off
+with patched copies of three hook scripts from `flow/pse_8800/`) and sign-off
 configurations (`signoff/pse_8800*.toml`). `make signoff GRADE=8800` builds
 its three revisions in `build/pse_8800`.
 
@@ -99,9 +99,17 @@ with release 1.0's LVT tree, which the grade now keeps, read +35.7 ps of
 setup and -4.2 ps of hold at FF on the extracted layout, and its routing
 stage stopped on unrouted nets when the slew split, whose only listed net
 was a clock feed, changed nothing
-([runs/r17_grade_lvt_tree.rst](runs/r17_grade_lvt_tree.rst)). The split's
-handling of clock feeds and single-load nets is the next change. Its ECOs
-and views have not been built. Release 1.0 is unchanged: run r15 rebuilt its
+([runs/r17_grade_lvt_tree.rst](runs/r17_grade_lvt_tree.rst)). Run r18, a
+clean `make signoff GRADE=8800` with a hold margin of 20 ps at the SRAM
+clock pins in the flow's constraints alone and the split fixed, brought the
+base to one failing path: hold at FF -12.8 ps from scan port `scan_in[2]`
+to its chain's first flop, whose wire global route estimated at twice its
+extracted delay. Setup is +27.4 ps at SS, slew 0.282 ns, IR drop 1.46%,
+and every project check passes
+([runs/r18_grade_sram_hold.rst](runs/r18_grade_sram_hold.rst)). The routing
+stage of the grade now puts delay cells ahead of each hold endpoint that its
+threshold swaps leave under their goal; no sign-off run has that stage yet.
+Release 1.0 is unchanged: run r15 rebuilt its
 base beside the locked files with every figure equal to
 `runs/signoff.csv`.
 
