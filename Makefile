@@ -298,8 +298,10 @@ ECO_LIBERTY = $(foreach group,AO INVBUF OA SIMPLE SEQ, \
 # incremental global route of their own stage, so those two targets are the base's alone.
 ECO_TARGETS = outline,slvt,port_clock,eco_room,m7_tracks,pins,routing_layers
 
-# leaves for new flops: empty for the fewest registers within 20 um, register to leave out the
-# leaves that clock only clock-gate clones (make signoff-eco2 ECO_LEAF_CHOICE=register)
+# leaves for new flops: empty for the fewest registers within 20 um (release 1.0 and the grade,
+# whose patch stage needed 21 delay cells with it and 30 with the register rule in run r18),
+# register to leave out the leaves that clock only clock-gate clones
+# (make signoff-eco2 ECO_LEAF_CHOICE=register)
 ECO_LEAF_CHOICE ?=
 
 # ECO name, the variant it starts from

@@ -336,7 +336,9 @@ release 1.0 as it was released, which the grade's work covers.
        port).
      - sign-off's port budgets on the grade; the port groups in run r15's
        reading (input +71.6 ps, output +92.5 ps, register port +112.1 ps
-       in and +578.8 ps out at SS on release 1.0's layout)
+       in and +578.8 ps out at SS on release 1.0's layout); run r18's
+       sign-off of the grade's base: output setup +99.4 ps and output hold
+       +38.1 ps at FF, while one input path from a scan port misses hold
      - covered for the reading; the grade's sign-off is open
    * - G2
      - An edit of a shared RTL, constraint, flow setting or hook script
@@ -361,7 +363,8 @@ release 1.0 as it was released, which the grade's work covers.
        the grade, in ``build/pse`` and ``build/pse_8800``. A detailed route
        or a sign-off runs alone.
      - wall time and peak memory in each run record (r15: 2 h 22 min,
-       38.9 GB)
+       38.9 GB; r18, the grade's base and ECO 1 in one command: 3 h 38 min,
+       38.8 GB)
      - covered
    * - G4
      - A late clock on input port registers costs nearly all its gain in
@@ -386,8 +389,12 @@ release 1.0 as it was released, which the grade's work covers.
        script, whose swaps the change would move (R21).
      - run r15's routed base: the grade's session closes at +16.4 ps and
        +2.1 ps, equal to a fresh session with the same swaps; FLW-0989 stops
-       the incremental reading (-871.3 ps)
-     - covered on release 1.0's database; the grade's runs are open
+       the incremental reading (-871.3 ps); run r18, the grade's own
+       routing stage: its last session closes setup at +27.4 ps at SS,
+       which sign-off read on the final database (+27.355 ps); its hold
+       figure times the flow's constraints, whose SRAM clock pins carry
+       20 ps more
+     - covered
    * - R19
      - Every release run judged the lock as not applicable, because its
        clean clone had no locked files beside it.
@@ -403,11 +410,20 @@ release 1.0 as it was released, which the grade's work covers.
        under its default and register rules, counting every sink, and a
        fault case fills the gate-clone leaves beyond the cluster size. On
        release 1.0's base the default rule's gate-clone leaves clock 7 to
-       11 ps earlier at FF than the register rule's. The grade's default
-       waits for its ECO 2 trial of both rules.
+       11 ps earlier at FF than the register rule's. The grade keeps the
+       default rule: on the grade's ECO 1 database (run r18) ECO 2's patch
+       stage under the default rule hung the four counter flops on leaves
+       with a sink 1.0 to 3.1 um away and put 21 delay cells on the ECO's
+       endpoints (hold +6.3 ps, setup +171.0 ps on placement estimates),
+       while the register rule found no register leaf within 20 um for four
+       of the six flops (23.7, 28.2, 70.8 and 81.5 um) and needed 30 delay
+       cells (hold +7.0 ps, setup +193.0 ps).
      - ``eco_room`` on run r15's database: pass, 359 leaves on ``core_clk``
-       and 4 on ``cfg_clk`` as the stage sees them
-     - open
+       and 4 on ``cfg_clk`` as the stage sees them; run r18's base: pass,
+       356 and 4; ECO 2's patch stage under both rules on run r18's ECO 1
+       (``make eco2-patch GRADE=8800`` with and without
+       ``ECO_LEAF_CHOICE=register``, each in its own copy of the clone)
+     - covered at the patch stage; ECO 2's routed figures are open
    * - R21
      - A clean rebuild of release 1.0 on another machine passed with equal
        figures but another SHA-256 for the base database, and 2 um more wire

@@ -302,11 +302,15 @@ outside delays that these notes give (420, 470 and 1,030 ps), so the
 neighbours' budgets do not change and the block's own share shrinks by
 28.4 ps, or 56.8 ps on the AXI4-Lite port. Its static drop is figured with
 the macro power scaled by the clock (6.2, 5.2 and 2.1 mW), 1.48% in its
-first routed base against the same 3% (run r16).
+first routed base and 1.46% on VDD in run r18, against the same 3%.
 
-The grade is not signed off and has no views yet. Its first routed base
-(run r16) misses hold at FF by 17.3 ps at one SRAM's inputs and the slew
-limit on two pins, and its ECO revisions have not been built. The views of
+The grade is not signed off and has no views yet. Its latest base (run r18)
+meets setup at +27.4 ps at SS, with a clock latency of 0.387 ns and
+register skew of 0.080 ns at SS, and misses hold at FF by 12.8 ps on one
+path, from scan port ``scan_in[2]`` to its chain's first flop; its flow
+repairs hold at the SRAM inputs with 20 ps more than sign-off asks, by its
+own constraints, which integration does not receive. Its ECO revisions have
+not passed sign-off. The views of
 its three revisions will come from ``make views GRADE=8800
 REVISION=base|eco1|eco2`` into ``build/views/pse_8800``, with the grade's
 functional constraints, once they pass.

@@ -116,6 +116,65 @@ from global placement on; the hold uncertainty in the flow's constraints is
 the only input of placement that changed. A tree stage run from the same placement with six threads
 in the working checkout gave the same ``4_cts.odb``.
 
+ECO 1: the same one path
+------------------------
+
+ECO 1 followed in the same command: its patch stage added 135 cells and
+removed 85 with none of the 108,876 kept cells moved, its route left 0
+violations, and its sign-off passed every check but ``slack``, whose only
+miss is the base's path (-13.1 ps at FF)::
+
+   PASS  frozen       5 of 5 items passed, 314 s
+   PASS  electrical   13 of 13 items passed, 350 s
+   FAIL  slack        30 of 36 items passed, 360 s
+           fail hold/func/FF: -0.013126 ns (at least 0), scan_in[2] to u_channel0.u_front.u_prefix_compare.c2_data[226]$_DFF_P_/SI; 1 of 43423 endpoints miss, by 0.01313 ns in all
+   SIGNOFF FAIL pse_8800-eco1 (not signed off): 28 passed; failed: slack; not applicable: antenna, rebuilt, levels, faults, record
+   TARGETS PASS
+
+Its own checks (targets, scan shift 16 of 16 and the four-state check of
+the ECO's tree) pass. The command was stopped at the start of ECO 2's
+synthesis at 07:26, since both revisions carry the base's miss and the hold
+fix needed the machine's memory. ``time -v``: ``Elapsed (wall clock) time:
+3:38:05``, ``Maximum resident set size (kbytes): 38829220`` (the base's
+detailed route), exit status 2.
+
+ECO 2's leaf rule on the grade (R20)
+------------------------------------
+
+``make eco2-patch GRADE=8800`` ran twice on this run's ECO 1 database, each
+in its own copy of the clone, with the default leaf rule and with
+``ECO_LEAF_CHOICE=register``; the patch stage stops after global routing and
+times on placement estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - default rule
+     - register rule
+   * - counter flops (four, ``core_clk``)
+     - gate-clone leaves, a sink 1.0 to 3.1 um away
+     - register leaves; none within 20 um for two (23.7 and 28.2 um)
+   * - register file flops (two, ``cfg_clk``)
+     - ``clknet_leaf_0_cfg_clk``, no ungated leaf within 20 um
+     - ``clknet_1_1__leaf_cfg_clk_regs``, 70.8 and 81.5 um away
+   * - hold on the ECO's endpoints before repair
+     - -102.9 ps
+     - -102.9 ps
+   * - delay cells for hold
+     - 21
+     - 30
+   * - hold and setup after repair
+     - +6.3 ps, +171.0 ps
+     - +7.0 ps, +193.0 ps
+   * - cells added, removed
+     - 111, 32
+     - 120, 32
+
+The default rule takes nearer leaves and nine fewer delay cells, so it stays
+the stage's default for the grade as for release 1.0. ECO 2's routed figures
+are open.
+
 Cause of run r17's hold miss
 ----------------------------
 

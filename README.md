@@ -105,8 +105,11 @@ clock pins in the flow's constraints alone and the split fixed, brought the
 base to one failing path: hold at FF -12.8 ps from scan port `scan_in[2]`
 to its chain's first flop, whose wire global route estimated at twice its
 extracted delay. Setup is +27.4 ps at SS, slew 0.282 ns, IR drop 1.46%,
-and every project check passes
-([runs/r18_grade_sram_hold.rst](runs/r18_grade_sram_hold.rst)). The routing
+and every project check passes; ECO 1 built on it (135 cells added, 85
+removed, none moved) carries the same one miss and passes everything else
+([runs/r18_grade_sram_hold.rst](runs/r18_grade_sram_hold.rst)). ECO 2's
+patch stage on the grade needed 21 delay cells with the default leaf rule
+and 30 with the register rule, so the default stays (R20). The routing
 stage of the grade now puts delay cells ahead of each hold endpoint that its
 threshold swaps leave under their goal; no sign-off run has that stage yet.
 Release 1.0 is unchanged: run r15 rebuilt its
