@@ -116,6 +116,53 @@ from global placement on; the hold uncertainty in the flow's constraints is
 the only input of placement that changed. A tree stage run from the same placement with six threads
 in the working checkout gave the same ``4_cts.odb``.
 
+Hold delay cells on run r18's routed base (trial)
+-------------------------------------------------
+
+The grade's routing stage now ends with hold delay cells
+(``hold_delay::apply`` in ``flow/pse_8800/slew_split.patch``, called from
+``route_post.patch``). As a trial, the routing stage's hook of commit
+18f3bba ran again, in the working checkout (variant ``ht``, 8 threads), on
+this run's routed database ``5_2_route.odb``: a trim session, no net to
+split, then the hold list of that session, then a third session.
+
+::
+
+   [INFO FLW-0988] threshold swaps: 0 for hold on 20 endpoints (20 left), ...; setup 27.4 ps at the slow corner, hold -16.1 ps at the fast corner before, ...
+   [INFO FLW-1055] u_channel0.u_front.u_prefix_compare.c2_data[226]$_DFF_P_/SI: 4 delay cells for hold -16.1 ps against its goal of 15.0 ps
+   [INFO FLW-1056] 24 hold delay cells on 20 endpoints, 43 nets routed again, 0 violations in the router's report
+   [INFO FLW-0988] threshold swaps: 6 for hold on 7 endpoints (1 left), ...; setup 27.4 ps at the slow corner, hold 2.9 ps at the fast corner before, setup 27.4 ps at the slow corner, hold 3.0 ps at the fast corner after
+   [WARNING FLW-1058] 1 hold items still over their goal after the hold delay cells: u_channel1.u_front.u_ingress.port_q[269]$_DFF_P_/D 14.5 15.0 227.3
+
+The sessions time the flow's constraints (the SRAM clock pins with 20 ps
+more); the one item left has +14.5 ps against a port goal of 15 ps. The
+route of the 43 nets took 28 minutes at 36.5 GB, the whole trial 39 minutes. A session of OpenSTA with
+the grade's functional constraints alone and the third session's SPEF, one
+corner loaded at a time, read on the result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run r18's base (sign-off)
+     - after the delay cells (own session)
+   * - hold at FF
+     - -12.8 ps (``scan_in[2]`` to ``c2_data[226]/SI``)
+     - +3.6 ps (``u_channel1.u_counters.value_count[0]/SI``); the scan
+       path +63.9 ps
+   * - setup at SS
+     - +27.4 ps
+     - +27.4 ps
+   * - hold at SS
+     - -12.2 ps
+     - +27.4 ps
+
+This is the project's own timing session on a trial database, not sign-off:
+fill, the final report, the GDS and sign-off were not run on it, and the
+grade's next clean run has to show the stage in place. Four cells gave the
+scan path 76 ps where 31 were asked, since a BUFx2 RVT chain gives more than
+the 10 ps a cell that the stage counts; its setup room there is over 400 ps.
+
 ECO 1: the same one path
 ------------------------
 
@@ -263,3 +310,12 @@ feed), the split returned 0 with FLW-1033 and FLW-1047, no incremental
 route was opened, and every connected signal net still had its wire.
 Release 1.0's script, given the same list in run r17, stopped the stage
 with "Design has unrouted nets".
+
+Next
+----
+
+A clean ``make signoff GRADE=8800 SIGNOFF_FLAGS=--record`` beside the locked
+files, with the routing stage's hold delay cells in place, for all three
+revisions (about 4 h 30 min on this machine, with nothing else beside its
+detailed routes); then the grade's views, the README's grade columns and
+release 1.0's three-revision rebuild (G2).

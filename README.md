@@ -111,7 +111,10 @@ removed, none moved) carries the same one miss and passes everything else
 patch stage on the grade needed 21 delay cells with the default leaf rule
 and 30 with the register rule, so the default stays (R20). The routing
 stage of the grade now puts delay cells ahead of each hold endpoint that its
-threshold swaps leave under their goal; no sign-off run has that stage yet.
+threshold swaps leave under their goal: on run r18's routed base it put 24
+cells on 20 endpoints and the project's own timing session then read
++3.6 ps of hold at FF and +27.4 ps of setup at SS, but no sign-off run has
+that stage yet.
 Release 1.0 is unchanged: run r15 rebuilt its
 base beside the locked files with every figure equal to
 `runs/signoff.csv`.
