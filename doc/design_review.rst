@@ -338,8 +338,11 @@ release 1.0 as it was released, which the grade's work covers.
        reading (input +71.6 ps, output +92.5 ps, register port +112.1 ps
        in and +578.8 ps out at SS on release 1.0's layout); run r18's
        sign-off of the grade's base: output setup +99.4 ps and output hold
-       +38.1 ps at FF, while one input path from a scan port misses hold
-     - covered for the reading; the grade's sign-off is open
+       +38.1 ps at FF, while one input path from a scan port misses hold;
+       run r19's sign-off of the grade's base and ECO 1: every port path
+       meets setup and hold at every corner (slack 36 of 36 items, hold at
+       FF +3.8 and +3.3 ps over all endpoints)
+     - covered on the base and ECO 1; ECO 1 plus 2 is open
    * - G2
      - An edit of a shared RTL, constraint, flow setting or hook script
        changes release 1.0's base database, and an RTL parameter can stop
@@ -364,7 +367,8 @@ release 1.0 as it was released, which the grade's work covers.
        or a sign-off runs alone.
      - wall time and peak memory in each run record (r15: 2 h 22 min,
        38.9 GB; r18, the grade's base and ECO 1 in one command: 3 h 38 min,
-       38.8 GB)
+       38.8 GB; r19, the grade's three revisions in one command: the base
+       and ECO 1 in 4 h 06 min, 39.2 GB)
      - covered
    * - G4
      - A late clock on input port registers costs nearly all its gain in
@@ -374,8 +378,11 @@ release 1.0 as it was released, which the grade's work covers.
      - No late clock on input port registers. Useful skew only inside the
        readout and crossbar and at output registers, within 5% of the
        period. The grade's first run uses none.
-     - hold at FF and the port-register check on the grade
-     - open
+     - hold at FF and the port-register check on the grade: run r19, base
+       hold +3.8 ps at FF, port registers within -24.1 ps of their mean
+       (none beyond 30 ps); ECO 1 +3.3 ps and -24.2 ps; no late clock was
+       set on any register
+     - covered on the base and ECO 1; ECO 1 plus 2 is open
    * - R18
      - The routing stage's first trim session printed -871.3 ps of setup
        after its 18 hold swaps, while a fresh session read +16.4 ps on the

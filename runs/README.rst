@@ -280,3 +280,13 @@ sign-off's ``placed_cells`` counts (95,901 for the base in run 14).
      - 14,619 um2
      - 97,447 (97,715 with tie cells)
      - r18_grade_sram_hold.rst
+   * - 19
+     - speed grade pse_8800 (release 1.1) from a clean clone of acbb7ef beside the locked files, with the routing stage's hold delay cells (24 on 20 endpoints): ``make signoff GRADE=8800 SIGNOFF_FLAGS=--record``; SIGNOFF PASS on the base (28 checks, lock judged) and on ECO 1 (29), every project check passing on both; ECO 1 plus 2 fails on one setup path (-12.2 ps at SS, the core reset's tree to a heap read clock gate); base and ECO 1 in 4 h 06 min, 39.2 GB
+     - +27.4 ps (sign-off, SS)
+     - 0
+     - +3.8 ps (sign-off, FF)
+     - 0 (13.86%)
+     - 0; sign-off's routing, drc and lvs pass
+     - 14,621 um2
+     - 97,739
+     - r19_grade_release.rst

@@ -52,3 +52,38 @@ pse-eco2,short_value_rate,995
 pse-eco2,synth_cells,88886
 pse-eco2,timed_endpoints,88334
 pse-eco2,wire_length_um,721952
+pse_8800,bench_cycles,1627
+pse_8800,bench_long_beats_per_kcycle,997
+pse_8800,bench_packer_width,2
+pse_8800,bench_short_values_per_kcycle,1990
+pse_8800,cell_area_um2,14620.6
+pse_8800,core_area_um2,81669.8
+pse_8800,die_area_um2,82920.5
+pse_8800,excepted_endpoints,0
+pse_8800,exceptions,2
+pse_8800,hold_slack_ns,0.003811
+pse_8800,period_ns,0.90909
+pse_8800,power_mw,212.044
+pse_8800,setup_slack_ns,0.027355
+pse_8800,short_value_rate,995
+pse_8800,synth_cells,88522
+pse_8800,timed_endpoints,88364
+pse_8800,wire_length_um,726357
+pse_8800-eco1,bench_cycles,1627
+pse_8800-eco1,bench_long_beats_per_kcycle,997
+pse_8800-eco1,bench_packer_width,2
+pse_8800-eco1,bench_short_values_per_kcycle,1990
+pse_8800-eco1,cell_area_um2,14626.3
+pse_8800-eco1,core_area_um2,81669.8
+pse_8800-eco1,die_area_um2,82920.5
+pse_8800-eco1,eco_changed_cells_fraction,0.00138123
+pse_8800-eco1,excepted_endpoints,0
+pse_8800-eco1,exceptions,2
+pse_8800-eco1,hold_slack_ns,0.003325
+pse_8800-eco1,period_ns,0.90909
+pse_8800-eco1,power_mw,212.059
+pse_8800-eco1,setup_slack_ns,0.027355
+pse_8800-eco1,short_value_rate,995
+pse_8800-eco1,synth_cells,88491
+pse_8800-eco1,timed_endpoints,88364
+pse_8800-eco1,wire_length_um,726832

@@ -79,7 +79,21 @@ changed nets again ([runs/r10_rebuild.rst](runs/r10_rebuild.rst)).
 
 ### Speed grade pse_8800 (release 1.1)
 
-**The speed grade is not signed off.** It runs `core_clk` at 1.1 GHz
+**Release 1.1, the speed grade: its base and ECO 1 are signed off; ECO 1
+plus 2 is not.** Run r19, one `make signoff GRADE=8800
+SIGNOFF_FLAGS=--record` from a clean clone of commit acbb7ef beside the
+locked files with an empty HOME, gave `SIGNOFF PASS pse_8800: 28 passed`
+(lock judged, 3 of 3) and `SIGNOFF PASS pse_8800-eco1: 29 passed`, with
+every project check passing on both (targets, scan shift 16 of 16, the
+four-state check, the SRAM clock report), and `SIGNOFF FAIL pse_8800-eco2`
+on one setup path, -12.2 ps at SS from the core reset register through its
+buffer tree to a heap read clock gate's enable, which ECO 2's stage does not
+time (pending row `pse_8800-eco2:slack`). The base and ECO 1 took 4 h 06 min
+to ECO 1's sign-off report, at 39.2 GB at most
+([runs/r19_grade_release.rst](runs/r19_grade_release.rst)). The base's
+views and ECO 1's are built; ECO 1 plus 2 has none. Release 1.0's
+three-revision rebuild from the current commit (G2) has not run.
+The grade runs `core_clk` at 1.1 GHz
 (909.09 ps) and `cfg_clk` at 550 MHz for DDR5-8800 fabrics, with release
 1.0's RTL, outline, pins, macros and outside delays, and its own
 constraints (`constraints/pse_8800_*.sdc`), design description
@@ -113,8 +127,9 @@ and 30 with the register rule, so the default stays (R20). The routing
 stage of the grade now puts delay cells ahead of each hold endpoint that its
 threshold swaps leave under their goal: on run r18's routed base it put 24
 cells on 20 endpoints and the project's own timing session then read
-+3.6 ps of hold at FF and +27.4 ps of setup at SS, but no sign-off run has
-that stage yet.
++3.6 ps of hold at FF and +27.4 ps of setup at SS; in run r19 the same
+stage put the same 24 cells, and sign-off read hold +3.8 ps at FF (+28.2 ps
+at SS) and setup +27.4 ps at SS on the base.
 Release 1.0 is unchanged: run r15 rebuilt its
 base beside the locked files with every figure equal to
 `runs/signoff.csv`.
@@ -157,6 +172,30 @@ and gave the same figures ([runs/r14_release.rst](runs/r14_release.rst),
 | setup WNS after placement (slow corner, OCV, uncertainty) | -47 ps or better | -46.8 ps (TNS -73.0 ps, run r08) | | |
 | aspect ratio | 1.3 | 1.300 (252.56 x 328.32 um) | frozen | frozen |
 | wall time and peak memory | recorded | 3 h 35 min, 38.3 GB for all three in one `make signoff` (r14); sign-off 16 to 17 min each in it | | |
+
+The speed grade pse_8800 (release 1.1) has the same targets at its own
+period; its figures are from run r19 ([runs/r19_grade_release.rst](runs/r19_grade_release.rst)).
+ECO 1 plus 2 is not signed off, so its column gives only what that run read.
+
+| target | specification | pse_8800 base | pse_8800 ECO 1 | pse_8800 ECO 1 plus 2 |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | PASS, 28 checks, lock judged | PASS, 29 checks | FAIL, slack only (35 of 36 items) |
+| setup at SS, 0.90909 ns, OCV and uncertainty | no violation | +27.4 ps | +27.4 ps | -12.2 ps, one endpoint (pending row) |
+| hold at SS, TT and FF | no violation | +28.2, +14.3, +3.8 ps | +27.1, +13.2, +3.3 ps | not read |
+| static IR drop, VDD | 3% | 1.46% (10.25 mV) | 1.46% | |
+| cells added or moved by an ECO | 2% of the base's instances | | 0.138% (135 added, 85 removed, 0 moved) | 111 added, 32 removed, 0 moved |
+| frozen ports, pins, pin order, outline, clock tree | no change | | pass (5 of 5) | pass (6 of 6) |
+| scan | 16 chains shift | 16 of 16 | 16 of 16 | not run |
+| four-state check | no control output unknown after reset | pass | pass | not run |
+| placed cells, cell area | | 97,739, 14,620.6 um2 | 97,789, 14,626.3 um2 | |
+| SLVT share | 32% or less | 6.02% | 6.03% | |
+| port registers from their clock's mean | within 5% of the period | worst -24.1 ps | -24.2 ps | |
+| `cfg_clk` register mean against `core_clk`'s | within 10 ps at SS and FF | +5.9, -5.6 ps | +5.5, -5.9 ps | |
+| prefix-to-mask setup slack at SS | 50 ps, kept for ECO 1 | 235.9 ps | changed by ECO 1 | |
+| global-route overflow | 0 | 0 (13.86% used) | incremental route | incremental route |
+| M7 reservation | every third track free | 0 wires on the 1,315 reserved tracks | 0 | |
+| wire length | | 726,357 um | 726,832 um | |
+| wall time and peak memory | recorded | 4 h 06 min for the base and ECO 1 to ECO 1's sign-off, 39.2 GB (r19) | | |
 
 The runs are recorded in [runs/README.rst](runs/README.rst), and
 `runs/signoff.csv` holds the figures that sign-off recorded for each
