@@ -7,7 +7,8 @@ in a clean clone of commit acbb7ef at ``/work/g19``, beside the locked files
 differs from run r18's 5dbca73 by the routing stage's hold delay cells
 (commit 18f3bba), records, and the pending list without the grade's slack and
 record rows. The figures below are read from the run's log and from
-sign-off's ``report.json`` of each revision.
+sign-off's ``report.json`` of each revision. The layout picture of the base
+(``make picture GRADE=8800 STAGE=6_final``) is ``r19_final.png``.
 
 Base: SIGNOFF PASS
 ------------------
@@ -196,9 +197,13 @@ Run time
 
 The base and ECO 1 took 4 h 06 min, from 09:10 to ECO 1's sign-off report
 at 13:16. ECO 1 plus 2's sign-off ended at about 14:10 with the verdict
-``SIGNOFF FAIL pse_8800-eco2 (not signed off): 28 passed; failed: slack``;
-its project checks were still running when this record was written, and
-the command's exit status and total wall time are not given here. The peak resident memory was 39.2 GB, in
+``SIGNOFF FAIL pse_8800-eco2 (not signed off): 28 passed; failed: slack``,
+and its project checks followed: TARGETS PASS (SLVT 6.03%, port registers
+within -24.2 ps), scan shift 16 of 16 (chains 0, 1 and 15 one to three flops
+longer), XCHECK PASS. Its hold is +27.0, +13.2 and +0.9 ps at SS, TT and FF,
+its wire 729,261 um, 97,868 placed cells. ``/usr/bin/time`` gave 5:03:34 of
+wall time for the whole command, 39,222,836 kB of peak resident memory and
+exit status 2 (from ECO 1 plus 2's sign-off). The peak resident memory was 39.2 GB, in
 the base's detailed route.
 
 What stays open

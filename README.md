@@ -88,8 +88,8 @@ every project check passing on both (targets, scan shift 16 of 16, the
 four-state check, the SRAM clock report), and `SIGNOFF FAIL pse_8800-eco2`
 on one setup path, -12.2 ps at SS from the core reset register through its
 buffer tree to a heap read clock gate's enable, which ECO 2's stage does not
-time (pending row `pse_8800-eco2:slack`). The base and ECO 1 took 4 h 06 min
-to ECO 1's sign-off report, at 39.2 GB at most
+time (pending row `pse_8800-eco2:slack`). The command took 5 h 04 min for all three
+revisions and ended with exit status 2, at 39.2 GB at most
 ([runs/r19_grade_release.rst](runs/r19_grade_release.rst)). The base's
 views and ECO 1's are built; ECO 1 plus 2 has none. Release 1.0's
 three-revision rebuild from the current commit (G2) has not run.
@@ -175,27 +175,27 @@ and gave the same figures ([runs/r14_release.rst](runs/r14_release.rst),
 
 The speed grade pse_8800 (release 1.1) has the same targets at its own
 period; its figures are from run r19 ([runs/r19_grade_release.rst](runs/r19_grade_release.rst)).
-ECO 1 plus 2 is not signed off, so its column gives only what that run read.
+ECO 1 plus 2 is not signed off; its column gives what that run read.
 
 | target | specification | pse_8800 base | pse_8800 ECO 1 | pse_8800 ECO 1 plus 2 |
 |---|---|---|---|---|
 | sign-off | SIGNOFF PASS | PASS, 28 checks, lock judged | PASS, 29 checks | FAIL, slack only (35 of 36 items) |
 | setup at SS, 0.90909 ns, OCV and uncertainty | no violation | +27.4 ps | +27.4 ps | -12.2 ps, one endpoint (pending row) |
-| hold at SS, TT and FF | no violation | +28.2, +14.3, +3.8 ps | +27.1, +13.2, +3.3 ps | not read |
-| static IR drop, VDD | 3% | 1.46% (10.25 mV) | 1.46% | |
-| cells added or moved by an ECO | 2% of the base's instances | | 0.138% (135 added, 85 removed, 0 moved) | 111 added, 32 removed, 0 moved |
+| hold at SS, TT and FF | no violation | +28.2, +14.3, +3.8 ps | +27.1, +13.2, +3.3 ps | +27.0, +13.2, +0.9 ps |
+| static IR drop, VDD | 3% | 1.46% (10.25 mV) | 1.46% | 1.46% |
+| cells added or moved by an ECO | 2% of the base's instances | | 0.138% (135 added, 85 removed, 0 moved) | 0.114% (111 added, 32 removed, 0 moved) |
 | frozen ports, pins, pin order, outline, clock tree | no change | | pass (5 of 5) | pass (6 of 6) |
-| scan | 16 chains shift | 16 of 16 | 16 of 16 | not run |
-| four-state check | no control output unknown after reset | pass | pass | not run |
-| placed cells, cell area | | 97,739, 14,620.6 um2 | 97,789, 14,626.3 um2 | |
-| SLVT share | 32% or less | 6.02% | 6.03% | |
-| port registers from their clock's mean | within 5% of the period | worst -24.1 ps | -24.2 ps | |
+| scan | 16 chains shift | 16 of 16 | 16 of 16 | 16 of 16 |
+| four-state check | no control output unknown after reset | pass | pass | pass |
+| placed cells, cell area | | 97,739, 14,620.6 um2 | 97,789, 14,626.3 um2 | 97,868, 14,634.7 um2 |
+| SLVT share | 32% or less | 6.02% | 6.03% | 6.03% |
+| port registers from their clock's mean | within 5% of the period | worst -24.1 ps | -24.2 ps | -24.2 ps |
 | `cfg_clk` register mean against `core_clk`'s | within 10 ps at SS and FF | +5.9, -5.6 ps | +5.5, -5.9 ps | |
 | prefix-to-mask setup slack at SS | 50 ps, kept for ECO 1 | 235.9 ps | changed by ECO 1 | |
 | global-route overflow | 0 | 0 (13.86% used) | incremental route | incremental route |
 | M7 reservation | every third track free | 0 wires on the 1,315 reserved tracks | 0 | |
-| wire length | | 726,357 um | 726,832 um | |
-| wall time and peak memory | recorded | 4 h 06 min for the base and ECO 1 to ECO 1's sign-off, 39.2 GB (r19) | | |
+| wire length | | 726,357 um | 726,832 um | 729,261 um |
+| wall time and peak memory | recorded | 5 h 04 min for all three in one `make signoff GRADE=8800` (r19, exit status 2 from ECO 1 plus 2's sign-off), 39.2 GB | | |
 
 The runs are recorded in [runs/README.rst](runs/README.rst), and
 `runs/signoff.csv` holds the figures that sign-off recorded for each
