@@ -211,6 +211,9 @@ What stays open
 
 * ECO 1 plus 2's setup miss (pending row ``pse_8800-eco2:slack``): cause to
   be read, then a fix in the ECO stage and a new run of that revision.
+  ``signoff run signoff/pse_8800_eco2.toml --only slack`` in the clone
+  with that row added gave ``open: slack`` on the same miss, so the row's
+  key matches.
 * Release 1.0's full three-revision rebuild from the current commit (G2).
 * The figures of ECO 1 plus 2 in ``runs/signoff.csv``, written only once it
   passes.
