@@ -304,6 +304,10 @@ ECO_TARGETS = outline,slvt,port_clock,eco_room,m7_tracks,pins,routing_layers
 # (make signoff-eco2 ECO_LEAF_CHOICE=register)
 ECO_LEAF_CHOICE ?=
 
+# The grade runs the ECO stages from its patched copy of the hook scripts (flow/pse_8800), written
+# when its flow configuration is read; release 1.0 runs flow/scripts as before.
+ECO_SCRIPTS = $(CURDIR)/$(if $(GRADE),build/pse_8800/flow_scripts,flow/scripts)
+
 # ECO name, the variant it starts from
 define functional_eco
 .PHONY: $(1) $(1)-synth $(1)-patch $(1)-route $(1)-design $(1)-scan-shift $(1)-xcheck signoff-$(1)
@@ -317,7 +321,7 @@ $(1)-patch: $(1)-synth $(VARIANTS)/$(2)/6_final.odb
 	  --start $(VARIANTS)/$(2)/6_final.v --new $(VARIANTS)/$(1)/1_2_yosys.v --lef $$(ECO_LEFS) \
 	  --liberty $$(ECO_LIBERTY) --prefix $(1) \
 	  --patch $(VARIANTS)/$(1)/6_0_eco_patch.tcl --report $(VARIANT_REPORTS)/$(1)/6_0_eco_cones.rpt
-	$$(ECO_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/eco_patch.tcl \
+	$$(ECO_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$$(ECO_SCRIPTS)/eco_patch.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco_patch ECO_INPUT_ODB=$$(CURDIR)/$(VARIANTS)/$(2)/6_final.odb \
 	  ECO_INPUT_SDC=$$(CURDIR)/$(VARIANTS)/$(2)/6_final.sdc ECO_PATCH=$$(CURDIR)/$(VARIANTS)/$(1)/6_0_eco_patch.tcl \
 	  ECO_SETUP_MARGIN=$$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN) ECO_LEAF_CHOICE=$$(ECO_LEAF_CHOICE)
@@ -325,7 +329,7 @@ $(1)-patch: $(1)-synth $(VARIANTS)/$(2)/6_final.odb
 	  --edits $(VARIANTS)/$(1)/6_0_eco_chains.txt --out $(VARIANTS)/$(1)/scan_chains.json
 
 $(1)-route:
-	$$(ECO_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/eco_route.tcl \
+	$$(ECO_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$$(ECO_SCRIPTS)/eco_route.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco_route ECO_PREFIX=$(1) ECO_INPUT_SDC=$$(CURDIR)/$(VARIANTS)/$(2)/6_final.sdc
 	$$(ECO_ORFS) FLOW_VARIANT=$(1) do-6_report do-gds
 	ls -l $(VARIANTS)/$(1)/6_final.odb $(VARIANTS)/$(1)/6_final.v $(VARIANTS)/$(1)/6_final.gds
