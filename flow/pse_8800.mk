@@ -28,3 +28,17 @@ export SETUP_SLACK_MARGIN = 10
 export PSE_HOLD_DELAY_CELL = BUFx2_ASAP7_75t_R
 export PSE_HOLD_DELAY_PS = 10
 export PSE_HOLD_DELAY_SETUP_PS = 30
+
+# functional ECOs: the start's drivers that carry new loads
+# ECO 1 plus 2 of run r19 hung two reset NOR2s on the core reset register's own output, an SDFHx1
+# QN, through 5.2 fF of new wire, and one more load on each of two buffers behind it; the reset's
+# path to a heap read clock gate arrived 58.4 ps later on the flow's extraction and missed setup
+# at SS by 12.2 ps, while the stage timed only the endpoints of its own nets. The grade's ECO
+# stage (flow/pse_8800/eco_isolate.patch) reads the setup slack at every driver of the start
+# before and after the edits, and gives a driver's new loads to an isolation buffer where they
+# cost it more than 2 ps and leave it less than 60 ps. The stage's placement estimates read
+# that reset path at 34.0 ps on ECO 1, about 12 ps below what the extraction gives (-12.2 + 58.4),
+# and the start's worst path 34 ps below sign-off (-6.5 against +27.4 ps), so 60 ps keeps a
+# driver clear of zero after about twice the widest gap seen.
+export PSE_ECO_ISOLATE_LOSS_PS = 2
+export PSE_ECO_ISOLATE_ROOM_PS = 60
