@@ -339,10 +339,11 @@ release 1.0 as it was released, which the grade's work covers.
        in and +578.8 ps out at SS on release 1.0's layout); run r18's
        sign-off of the grade's base: output setup +99.4 ps and output hold
        +38.1 ps at FF, while one input path from a scan port misses hold;
-       run r19's sign-off of the grade's base and ECO 1: every port path
-       meets setup and hold at every corner (slack 36 of 36 items, hold at
-       FF +3.8 and +3.3 ps over all endpoints)
-     - covered on the base and ECO 1; ECO 1 plus 2 is open
+       run r19's sign-off of the grade's base and ECO 1 and run r20's of
+       ECO 1 plus 2: every port path meets setup and hold at every corner
+       (slack 36 of 36 items each; output setup +99.2 ps at SS and output
+       hold +35.6 ps at FF in ECO 1 plus 2)
+     - covered
    * - G2
      - An edit of a shared RTL, constraint, flow setting or hook script
        changes release 1.0's base database, and an RTL parameter can stop
@@ -380,9 +381,9 @@ release 1.0 as it was released, which the grade's work covers.
        period. The grade's first run uses none.
      - hold at FF and the port-register check on the grade: run r19, base
        hold +3.8 ps at FF, port registers within -24.1 ps of their mean
-       (none beyond 30 ps); ECO 1 +3.3 ps and -24.2 ps; no late clock was
-       set on any register
-     - covered on the base and ECO 1; ECO 1 plus 2 is open
+       (none beyond 30 ps); ECO 1 +3.3 ps and -24.2 ps; run r20, ECO 1
+       plus 2 +0.4 ps and -24.2 ps; no late clock was set on any register
+     - covered
    * - R18
      - The routing stage's first trim session printed -871.3 ps of setup
        after its 18 hold swaps, while a fresh session read +16.4 ps on the
@@ -429,8 +430,11 @@ release 1.0 as it was released, which the grade's work covers.
        and 4 on ``cfg_clk`` as the stage sees them; run r18's base: pass,
        356 and 4; ECO 2's patch stage under both rules on run r18's ECO 1
        (``make eco2-patch GRADE=8800`` with and without
-       ``ECO_LEAF_CHOICE=register``, each in its own copy of the clone)
-     - covered at the patch stage; ECO 2's routed figures are open
+       ``ECO_LEAF_CHOICE=register``, each in its own copy of the clone);
+       run r20, the grade's ECO 1 plus 2 routed and signed off under the
+       default rule: frozen clock tree, hold +0.4 ps at FF, ``eco_room``
+       pass
+     - covered
    * - R21
      - A clean rebuild of release 1.0 on another machine passed with equal
        figures but another SHA-256 for the base database, and 2 um more wire

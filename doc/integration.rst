@@ -304,18 +304,20 @@ neighbours' budgets do not change and the block's own share shrinks by
 the macro power scaled by the clock (6.2, 5.2 and 2.1 mW), 1.48% in its
 first routed base and 1.46% on VDD in run r18, against the same 3%.
 
-The grade's base and ECO 1 are signed off (run r19); ECO 1 plus 2 is not,
-since it misses setup at SS by 12.2 ps on one path from the core reset
-register to a heap read clock gate. The base meets setup at +27.4 ps at SS
-and hold at +3.8 ps at FF (ECO 1 +3.3 ps), with a clock latency of 0.387 ns
-and register skew of 0.080 ns at SS and a static drop of 1.46% on VDD. Its
+The grade's three revisions are signed off: the base and ECO 1 in run r19,
+ECO 1 plus 2 in run r20 on run r19's ECO 1. The base meets setup at
++27.4 ps at SS and hold at +3.8 ps at FF (ECO 1 +3.3 ps, ECO 1 plus 2
++0.4 ps on a ``core_clk`` to ``cfg_clk`` register read path), with a clock
+latency of 0.387 ns (ECO 1 plus 2 0.390 ns) and register skew of 0.080 ns at
+SS and a static drop of 1.46% on VDD. Its
 flow repairs hold at the SRAM inputs with 20 ps more than sign-off asks, by
 its own constraints, which integration does not receive; the views carry
-the functional and shift constraints only. The views of the base and ECO 1
-come from ``make views GRADE=8800 REVISION=base`` (or ``eco1``) into
-``build/views/pse_8800``, with the grade's functional constraints, one
-session a corner. The hold margin at FF is as small as release 1.0's, and
-the same advice on a flat analysis at the chip's clock holds.
+the functional and shift constraints only. The views of the three
+revisions come from ``make views GRADE=8800 REVISION=base`` (or ``eco1``,
+``eco2``) into ``build/views/pse_8800``, with the grade's functional
+constraints, one session a corner. The hold margin at FF is as small as
+release 1.0's (+1.4 ps), and smaller in ECO 1 plus 2 (+0.4 ps), so the same
+advice on a flat analysis at the chip's clock holds, with that path first.
 
 A figure in these notes is a limit unless a run
 or database is named with it.

@@ -290,3 +290,13 @@ sign-off's ``placed_cells`` counts (95,901 for the base in run 14).
      - 14,621 um2
      - 97,739
      - r19_grade_release.rst
+   * - 20
+     - speed grade's ECO 1 plus 2 again on run r19's ECO 1, with the grade's ECO stage timing every driver of the start that gains loads (two more isolation buffers on the core reset's tree), in run r19's clone updated to 0feb189: ``make signoff-eco2 GRADE=8800 SIGNOFF_FLAGS=--record``; SIGNOFF PASS pse_8800-eco2 (29 checks), every project check passing; 1 h 10 min, 37.4 GB
+     - +27.4 ps (sign-off, SS)
+     - 0
+     - +0.4 ps (sign-off, FF)
+     - incremental route
+     - 0; sign-off's routing, drc and lvs pass
+     - 14,635 um2
+     - 97,870
+     - r20_grade_eco2.rst

@@ -87,3 +87,21 @@ pse_8800-eco1,short_value_rate,995
 pse_8800-eco1,synth_cells,88491
 pse_8800-eco1,timed_endpoints,88364
 pse_8800-eco1,wire_length_um,726832
+pse_8800-eco2,bench_cycles,1627
+pse_8800-eco2,bench_long_beats_per_kcycle,997
+pse_8800-eco2,bench_packer_width,2
+pse_8800-eco2,bench_short_values_per_kcycle,1990
+pse_8800-eco2,cell_area_um2,14634.8
+pse_8800-eco2,core_area_um2,81669.8
+pse_8800-eco2,die_area_um2,82920.5
+pse_8800-eco2,eco_changed_cells_fraction,0.00115555
+pse_8800-eco2,excepted_endpoints,0
+pse_8800-eco2,exceptions,2
+pse_8800-eco2,hold_slack_ns,0.00037
+pse_8800-eco2,period_ns,0.90909
+pse_8800-eco2,power_mw,212.082
+pse_8800-eco2,setup_slack_ns,0.027355
+pse_8800-eco2,short_value_rate,995
+pse_8800-eco2,synth_cells,88886
+pse_8800-eco2,timed_endpoints,88388
+pse_8800-eco2,wire_length_um,729261

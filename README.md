@@ -79,20 +79,33 @@ changed nets again ([runs/r10_rebuild.rst](runs/r10_rebuild.rst)).
 
 ### Speed grade pse_8800 (release 1.1)
 
-**Release 1.1, the speed grade: its base and ECO 1 are signed off; ECO 1
-plus 2 is not.** Run r19, one `make signoff GRADE=8800
-SIGNOFF_FLAGS=--record` from a clean clone of commit acbb7ef beside the
-locked files with an empty HOME, gave `SIGNOFF PASS pse_8800: 28 passed`
-(lock judged, 3 of 3) and `SIGNOFF PASS pse_8800-eco1: 29 passed`, with
-every project check passing on both (targets, scan shift 16 of 16, the
-four-state check, the SRAM clock report), and `SIGNOFF FAIL pse_8800-eco2`
-on one setup path, -12.2 ps at SS from the core reset register through its
-buffer tree to a heap read clock gate's enable, which ECO 2's stage does not
-time (pending row `pse_8800-eco2:slack`). The command took 5 h 04 min for all three
-revisions and ended with exit status 2, at 39.2 GB at most
-([runs/r19_grade_release.rst](runs/r19_grade_release.rst)). The base's
-views and ECO 1's are built; ECO 1 plus 2 has none. Release 1.0's
-three-revision rebuild from the current commit (G2) has not run.
+**Release 1.1, the speed grade: all three revisions pass sign-off, from two
+runs in one clone; one clean-checkout run of all three is still to be made.**
+Run r19, one `make signoff GRADE=8800 SIGNOFF_FLAGS=--record` from a clean
+clone of commit acbb7ef beside the locked files with an empty HOME, gave
+`SIGNOFF PASS pse_8800: 28 passed` (lock judged, 3 of 3) and
+`SIGNOFF PASS pse_8800-eco1: 29 passed`, every project check passing on
+both (targets, scan shift 16 of 16, the four-state check, the SRAM clock
+report); the command took 5 h 04 min at 39.2 GB at most and ended with exit
+status 2 from ECO 1 plus 2, which missed setup by 12.2 ps at SS on the core
+reset's path to a heap read clock gate
+([runs/r19_grade_release.rst](runs/r19_grade_release.rst)). ECO 2's stage
+had hung reset loads on the reset register's own output and timed only the
+endpoints of its own nets. The grade's ECO stage now reads the setup slack
+at every driver of the start before and after the edits and puts new loads
+that cost a driver over 2 ps, and leave it under 60 ps, behind an
+isolation buffer (`flow/pse_8800/eco_isolate.patch`). Run r20, in the same
+clone updated to commit 0feb189, built ECO 1 plus 2 again on run r19's
+ECO 1 with `make signoff-eco2 GRADE=8800 SIGNOFF_FLAGS=--record`:
+`SIGNOFF PASS pse_8800-eco2: 29 passed`, setup +27.4 ps at SS (the reset
+path +32.7 ps), hold +0.4 ps at FF, TARGETS PASS, scan shift 16 of 16,
+XCHECK PASS, in 1 h 10 min at 37.4 GB
+([runs/r20_grade_eco2.rst](runs/r20_grade_eco2.rst)). The changed stage
+gives run r19's ECO 1 to the bit, so the base and ECO 1 of the current
+commit are run r19's; the views of all three revisions are built. Open:
+one `make signoff GRADE=8800` of the current commit from a clean checkout
+(about 5 h), and ECO 1 plus 2's hold margin at FF, +0.4 ps on a `core_clk`
+to `cfg_clk` register read path that ECO 1 held at +3.3 ps.
 The grade runs `core_clk` at 1.1 GHz
 (909.09 ps) and `cfg_clk` at 550 MHz for DDR5-8800 fabrics, with release
 1.0's RTL, outline, pins, macros and outside delays, and its own
@@ -136,66 +149,47 @@ base beside the locked files with every figure equal to
 
 ## Targets and results
 
-Every figure is from run r14 (sign-off and the project's checks on each
+The columns 1.0 are release 1.0 (`pse`, `pse-eco1`, `pse-eco2`). Every
+figure there is from run r14 (sign-off and the project's checks on each
 revision's final database, built by one `make signoff` from commit cb6d2e2)
 unless the row names another run. Runs r11 and r13 built the same databases
 and gave the same figures ([runs/r14_release.rst](runs/r14_release.rst),
 [runs/r13_release.rst](runs/r13_release.rst),
 [runs/r11_rebuild.rst](runs/r11_rebuild.rst),
-[runs/r11_eco.rst](runs/r11_eco.rst)).
+[runs/r11_eco.rst](runs/r11_eco.rst)). The columns 1.1 are the speed grade
+(`pse_8800`, `pse_8800-eco1`, `pse_8800-eco2`) at its own periods: the base
+and ECO 1 from run r19 ([runs/r19_grade_release.rst](runs/r19_grade_release.rst)),
+ECO 1 plus 2 from run r20 ([runs/r20_grade_eco2.rst](runs/r20_grade_eco2.rst)),
+built on run r19's ECO 1.
 
-| target | specification | base | ECO 1 | ECO 1 plus 2 |
-|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS, 27 checks (28 with `--release`) | PASS, 28 checks (29 with `--release`) | PASS, 28 checks (29 with `--release`) |
-| setup at SS, 0.9375 ns, OCV and uncertainty | no violation | +16.4 ps | +16.4 ps | +16.4 ps |
-| hold at SS, TT and FF | no violation | +11.5, +8.9, +1.4 ps | +11.5, +9.1, +1.6 ps | +11.5, +9.0, +1.6 ps |
-| slew at SS, TT and FF | 0.32 ns | 0.2806, 0.2582, 0.2597 ns (r10: 0.342 ns at FF on one net, before the slew split) | 0.2806 ns at SS | 0.2806 ns at SS |
-| static IR drop per rail | 3% (2.7% in the base, for the ECOs) | 1.41% VDD (9.9 mV), 1.16% VSS (r06: 3.82%, 3.10%) | 1.41%, 1.16% | 1.41%, 1.16% |
-| cells added or moved by an ECO | 2% of the base's instances | | 0.14% (135 added, 85 removed, 0 moved) | 0.11% (109 added, 32 removed, 0 moved) |
-| frozen ports, pins, pin order, outline, clock tree | no change | | no change | no change |
-| scan | 16 chains shift | 16 of 16 | 16 of 16, lengths unchanged | 16 of 16, chains 0, 14 and 15 one to three flops longer |
-| four-state check | no control output unknown after reset | pass | pass | pass, `CAP_STATUS` read |
-| long-value rate | 990 beats per 1,000 cycles | 997 | 997 | 997 |
-| short-value rate per unit of packer width | 990 values per 1,000 cycles | 995 (1,990 at width 2) | 995 | 995 |
-| cells (`placed_cells`) | first estimate about 50,000 placed; corrected plan 88,500 at synthesis and 97,000 to 106,000 placed | 88,522 synthesized, 95,901 placed (miss against the first estimate, in signoff/pending; 95,633 without the 268 tie cells) | 88,491, 95,951 | 88,886, 96,028 |
-| utilization | 46% of the scan netlist | 46.00% frozen, 47.77% routed | 47.77% | 47.78% |
-| SLVT share | 32% or less | 6.07% | 6.08% | 6.09% |
-| port registers from their clock's mean | within 5% of the period | worst +31.9 ps | +32.0 ps | +31.8 ps |
-| `cfg_clk` register mean against `core_clk`'s | within 10 ps at SS and FF (the routing stage's trim) | +5.7, -9.2 ps (before the trim +13.0, -6.9; r06 +56.6, +16.8) | +3.7, -10.7 ps (not trimmed in an ECO) | +5.2, -9.4 ps |
-| prefix-to-mask setup slack at SS | 50 ps, kept for ECO 1 | 252.8 ps (channel 0 268.6 ps) | changed by ECO 1, not a target | |
-| clock-leaf room for the ECO 2 flops | a leaf within 20 um of each place with room under the cluster size of 20 | room 3 to 15 registers, least at the register file's `core_clk` leaf | pass | pass |
-| global-route overflow | 0 | 0 (13.73% used) | incremental route | incremental route |
-| M7 reservation | every third track free | 0 wires on the 1,315 reserved tracks | 0 | 0 |
-| DRC, LVS, routing | kit deck, no class beyond a stock block's | pass | pass | pass |
-| RTL line and branch coverage | 90% | 99.93%, 98.99% | 99.93%, 99.02% | 99.93%, 99.03% |
-| mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 95% | 96.7%, 95% | 96.7%, 95% |
-| setup WNS after placement (slow corner, OCV, uncertainty) | -47 ps or better | -46.8 ps (TNS -73.0 ps, run r08) | | |
-| aspect ratio | 1.3 | 1.300 (252.56 x 328.32 um) | frozen | frozen |
-| wall time and peak memory | recorded | 3 h 35 min, 38.3 GB for all three in one `make signoff` (r14); sign-off 16 to 17 min each in it | | |
-
-The speed grade pse_8800 (release 1.1) has the same targets at its own
-period; its figures are from run r19 ([runs/r19_grade_release.rst](runs/r19_grade_release.rst)).
-ECO 1 plus 2 is not signed off; its column gives what that run read.
-
-| target | specification | pse_8800 base | pse_8800 ECO 1 | pse_8800 ECO 1 plus 2 |
-|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS, 28 checks, lock judged | PASS, 29 checks | FAIL, slack only (35 of 36 items) |
-| setup at SS, 0.90909 ns, OCV and uncertainty | no violation | +27.4 ps | +27.4 ps | -12.2 ps, one endpoint (pending row) |
-| hold at SS, TT and FF | no violation | +28.2, +14.3, +3.8 ps | +27.1, +13.2, +3.3 ps | +27.0, +13.2, +0.9 ps |
-| static IR drop, VDD | 3% | 1.46% (10.25 mV) | 1.46% | 1.46% |
-| cells added or moved by an ECO | 2% of the base's instances | | 0.138% (135 added, 85 removed, 0 moved) | 0.114% (111 added, 32 removed, 0 moved) |
-| frozen ports, pins, pin order, outline, clock tree | no change | | pass (5 of 5) | pass (6 of 6) |
-| scan | 16 chains shift | 16 of 16 | 16 of 16 | 16 of 16 |
-| four-state check | no control output unknown after reset | pass | pass | pass |
-| placed cells, cell area | | 97,739, 14,620.6 um2 | 97,789, 14,626.3 um2 | 97,868, 14,634.7 um2 |
-| SLVT share | 32% or less | 6.02% | 6.03% | 6.03% |
-| port registers from their clock's mean | within 5% of the period | worst -24.1 ps | -24.2 ps | -24.2 ps |
-| `cfg_clk` register mean against `core_clk`'s | within 10 ps at SS and FF | +5.9, -5.6 ps | +5.5, -5.9 ps | |
-| prefix-to-mask setup slack at SS | 50 ps, kept for ECO 1 | 235.9 ps | changed by ECO 1 | |
-| global-route overflow | 0 | 0 (13.86% used) | incremental route | incremental route |
-| M7 reservation | every third track free | 0 wires on the 1,315 reserved tracks | 0 | |
-| wire length | | 726,357 um | 726,832 um | 729,261 um |
-| wall time and peak memory | recorded | 5 h 04 min for all three in one `make signoff GRADE=8800` (r19, exit status 2 from ECO 1 plus 2's sign-off), 39.2 GB | | |
+| target | specification | 1.0 base | 1.0 ECO 1 | 1.0 ECO 1 plus 2 | 1.1 base | 1.1 ECO 1 | 1.1 ECO 1 plus 2 |
+|---|---|---|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | PASS, 27 checks (28 with `--release`) | PASS, 28 checks (29 with `--release`) | PASS, 28 checks (29 with `--release`) | PASS, 28 checks, lock judged | PASS, 29 checks | PASS, 29 checks (r20) |
+| setup at SS, 0.9375 ns (1.1: 0.90909 ns), OCV and uncertainty | no violation | +16.4 ps | +16.4 ps | +16.4 ps | +27.4 ps | +27.4 ps | +27.4 ps (r19: -12.2 ps on the reset path to a heap read clock gate, now +32.7 ps) |
+| hold at SS, TT and FF | no violation | +11.5, +8.9, +1.4 ps | +11.5, +9.1, +1.6 ps | +11.5, +9.0, +1.6 ps | +28.2, +14.3, +3.8 ps | +27.1, +13.2, +3.3 ps | +27.0, +13.2, +0.4 ps |
+| slew at SS, TT and FF | 0.32 ns | 0.2806, 0.2582, 0.2597 ns (r10: 0.342 ns at FF on one net, before the slew split) | 0.2806 ns at SS | 0.2806 ns at SS | 0.282, 0.267, 0.2768 ns | 0.282, 0.267, 0.2768 ns | 0.282, 0.267, 0.2768 ns |
+| static IR drop per rail | 3% (2.7% in the base, for the ECOs) | 1.41% VDD (9.9 mV), 1.16% VSS (r06: 3.82%, 3.10%) | 1.41%, 1.16% | 1.41%, 1.16% | 1.46% VDD (10.25 mV), 1.11% VSS | 1.46%, 1.11% | 1.46%, 1.11% |
+| cells added or moved by an ECO | 2% of the base's instances | | 0.14% (135 added, 85 removed, 0 moved) | 0.11% (109 added, 32 removed, 0 moved) |  | 0.138% (135 added, 85 removed, 0 moved) | 0.116% (113 added, 32 removed, 0 moved) |
+| frozen ports, pins, pin order, outline, clock tree | no change | | no change | no change |  | no change (5 of 5) | no change (6 of 6) |
+| scan | 16 chains shift | 16 of 16 | 16 of 16, lengths unchanged | 16 of 16, chains 0, 14 and 15 one to three flops longer | 16 of 16 | 16 of 16 | 16 of 16 |
+| four-state check | no control output unknown after reset | pass | pass | pass, `CAP_STATUS` read | pass | pass | pass |
+| long-value rate | 990 beats per 1,000 cycles | 997 | 997 | 997 | 997 | 997 | 997 |
+| short-value rate per unit of packer width | 990 values per 1,000 cycles | 995 (1,990 at width 2) | 995 | 995 | 995 (1,990 at width 2) | 995 | 995 |
+| cells (`placed_cells`) | first estimate about 50,000 placed; corrected plan 88,500 at synthesis and 97,000 to 106,000 placed | 88,522 synthesized, 95,901 placed (miss against the first estimate, in signoff/pending; 95,633 without the 268 tie cells) | 88,491, 95,951 | 88,886, 96,028 | 88,522 synthesized, 97,739 placed (14,620.6 um2 of cells) | 88,491, 97,789 (14,626.3 um2) | 88,886, 97,870 (14,634.8 um2) |
+| utilization | 46% of the scan netlist | 46.00% frozen, 47.77% routed | 47.77% | 47.78% | 46.00% frozen, 47.94% routed | 47.94% | 47.95% |
+| SLVT share | 32% or less | 6.07% | 6.08% | 6.09% | 6.02% | 6.03% | 6.03% |
+| port registers from their clock's mean | within 5% of the period | worst +31.9 ps | +32.0 ps | +31.8 ps | worst -24.1 ps | -24.2 ps | -24.2 ps |
+| `cfg_clk` register mean against `core_clk`'s | within 10 ps at SS and FF (the routing stage's trim) | +5.7, -9.2 ps (before the trim +13.0, -6.9; r06 +56.6, +16.8) | +3.7, -10.7 ps (not trimmed in an ECO) | +5.2, -9.4 ps | +5.9, -5.6 ps | +5.5, -5.9 ps | +8.3, -3.1 ps |
+| prefix-to-mask setup slack at SS | 50 ps, kept for ECO 1 | 252.8 ps (channel 0 268.6 ps) | changed by ECO 1, not a target | | 235.9 ps (channel 1 252.9 ps) | changed by ECO 1, not a target |  |
+| clock-leaf room for the ECO 2 flops | a leaf within 20 um of each place with room under the cluster size of 20 | room 3 to 15 registers, least at the register file's `core_clk` leaf | pass | pass | pass, room 2 to 12 registers at the best leaf, least at the register file's `core_clk` leaf | pass | pass |
+| global-route overflow | 0 | 0 (13.73% used) | incremental route | incremental route | 0 (13.86% used) | incremental route | incremental route |
+| M7 reservation | every third track free | 0 wires on the 1,315 reserved tracks | 0 | 0 | 0 wires on the 1,315 reserved tracks | 0 | 0 |
+| DRC, LVS, routing | kit deck, no class beyond a stock block's | pass | pass | pass | pass | pass | pass |
+| RTL line and branch coverage | 90% | 99.93%, 98.99% | 99.93%, 99.02% | 99.93%, 99.03% | 99.93%, 98.99% | 99.93%, 99.02% | 99.93%, 99.03% |
+| mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 95% | 96.7%, 95% | 96.7%, 95% | 96.7%, 95% | 96.7%, 95% | 96.7%, 95% |
+| setup WNS after placement (slow corner, OCV, uncertainty) | -47 ps or better | -46.8 ps (TNS -73.0 ps, run r08) | | | -77.3 ps (TNS -201.1 ps, run r19's placement report); not a target of the grade, which judges setup at global route |  |  |
+| aspect ratio | 1.3 | 1.300 (252.56 x 328.32 um) | frozen | frozen | 1.300, release 1.0's outline | frozen | frozen |
+| wall time and peak memory | recorded | 3 h 35 min, 38.3 GB for all three in one `make signoff` (r14); sign-off 16 to 17 min each in it | | | 5 h 04 min, 39.2 GB for all three in one `make signoff GRADE=8800` (r19; the base and ECO 1 in 4 h 06 min) |  | 1 h 10 min, 37.4 GB for `make signoff-eco2 GRADE=8800` (r20: ECO 2's synthesis, stage, route and sign-off) |
 
 The runs are recorded in [runs/README.rst](runs/README.rst), and
 `runs/signoff.csv` holds the figures that sign-off recorded for each
