@@ -104,8 +104,9 @@ same clone with the changed script on run r19's base (variant ``eco1t``,
 ``135 cells added, 85 removed``, ``93 drivers of the start with new loads:
 largest setup loss 232.8 ps on _001052_ (697.2 to 464.4 ps), worst setup
 187.6 ps on _073933_``, and wrote a ``6_0_eco_grt.odb`` equal to run r19's
-ECO 1 to the bit (``0d3df886b8875a04``). So the current commit's ECO 1 is
-run r19's signed-off ECO 1.
+ECO 1 to the bit (``0d3df886b8875a04``). ECO 1's route starts from that
+database, so the current commit's ECO 1 should be run r19's signed-off
+ECO 1; its route was not run again.
 
 Route and sign-off
 ------------------

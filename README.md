@@ -101,8 +101,10 @@ ECO 1 with `make signoff-eco2 GRADE=8800 SIGNOFF_FLAGS=--record`:
 path +32.7 ps), hold +0.4 ps at FF, TARGETS PASS, scan shift 16 of 16,
 XCHECK PASS, in 1 h 10 min at 37.4 GB
 ([runs/r20_grade_eco2.rst](runs/r20_grade_eco2.rst)). The changed stage
-gives run r19's ECO 1 to the bit, so the base and ECO 1 of the current
-commit are run r19's; the views of all three revisions are built. Open:
+gives run r19's ECO 1 patch database to the bit, and no input of the base's
+flow changed, so the current commit should rebuild run r19's base and ECO 1;
+no clean run has shown it yet. The views of all three revisions are built
+(runs r19 and r20). Open:
 one `make signoff GRADE=8800` of the current commit from a clean checkout
 (about 5 h), and ECO 1 plus 2's hold margin at FF, +0.4 ps on a `core_clk`
 to `cfg_clk` register read path that ECO 1 held at +3.3 ps.
