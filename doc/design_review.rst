@@ -357,8 +357,13 @@ release 1.0 as it was released, which the grade's work covers.
        name), none of which the flow reads.
      - ``make -n`` of release 1.0's flow and ECO targets prints the same
        commands as before; run r15 rebuilt the base with its figures equal
-       to ``runs/signoff.csv``; a rebuild of all three revisions is open
-     - open
+       to ``runs/signoff.csv``; run r21 rebuilt all three revisions from
+       commit fbefedf, each passing sign-off with the record check equal to
+       ``runs/signoff.csv`` and each final database equal to the other
+       machine's clean run (``e8622b44…``, ``a7eabea9…``, ``70726300…``);
+       the grade-only ECO stage change after it touches only
+       ``flow/pse_8800.mk`` and ``flow/pse_8800/``
+     - covered
    * - G3
      - One ``make signoff`` of six revisions takes over seven hours, and two
        detailed routes of 37 GB do not fit the 47 GB machine.

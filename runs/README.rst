@@ -300,3 +300,13 @@ sign-off's ``placed_cells`` counts (95,901 for the base in run 14).
      - 14,635 um2
      - 97,870
      - r20_grade_eco2.rst
+   * - 21
+     - release 1.0 rebuilt from a clean clone of fbefedf beside the locked files: ``make signoff``, then ``make signoff-eco2`` after the first ECO 1 plus 2 route was killed for memory; SIGNOFF PASS pse (29), pse-eco1 (30), pse-eco2 (30), record check equal to ``runs/signoff.csv`` on each, every project check passing; final databases e8622b44, a7eabea9 and 70726300, as the other machine's clean run
+     - +16.4 ps (sign-off, SS)
+     - 0
+     - +1.4 ps (sign-off, FF)
+     - 0
+     - 0; sign-off's routing, drc and lvs pass
+     - 14,483 um2
+     - 95,901
+     - r21_release_rebuild.rst

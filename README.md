@@ -41,7 +41,9 @@ two machines of that image. On the current image, run r15 and a clean
 rebuild on a second machine give `e8622b44…` at every stage alike, with
 every sign-off figure equal to `runs/signoff.csv`, so across images the
 figures hold but not the hashes
-([runs/r15_grade_reading.rst](runs/r15_grade_reading.rst)). Setup is
+([runs/r15_grade_reading.rst](runs/r15_grade_reading.rst)); run r21 gave the
+same hashes for all three revisions on the current image
+([runs/r21_release_rebuild.rst](runs/r21_release_rebuild.rst)). Setup is
 +16.4 ps at SS, hold +11.5, +8.9 and +1.4 ps at SS, TT and FF, the worst
 slew 0.2806 ns against 0.32, and the static drop 1.41% on VDD and 1.16% on
 VSS. Its floorplan, pins, macros, power grid and clock tree are frozen for
@@ -145,9 +147,13 @@ cells on 20 endpoints and the project's own timing session then read
 +3.6 ps of hold at FF and +27.4 ps of setup at SS; in run r19 the same
 stage put the same 24 cells, and sign-off read hold +3.8 ps at FF (+28.2 ps
 at SS) and setup +27.4 ps at SS on the base.
-Release 1.0 is unchanged: run r15 rebuilt its
-base beside the locked files with every figure equal to
-`runs/signoff.csv`.
+Release 1.0 is unchanged: run r21 rebuilt all three of its revisions
+from a clean clone of commit fbefedf beside the locked files, each passing
+sign-off with every figure equal to `runs/signoff.csv` and each final
+database equal to the other machine's clean run (`e8622b44…`, `a7eabea9…`,
+`70726300…`); its ECO 1 plus 2 was signed off in a second command after
+the first one's route was killed for memory by a route of the grade started
+beside it ([runs/r21_release_rebuild.rst](runs/r21_release_rebuild.rst)).
 
 ## Targets and results
 
