@@ -6,12 +6,12 @@ if {![file exists $functional_sdc]} {
 source $functional_sdc
 
 # The flow times scan_en as an ordinary core_clk input, so that repair also sees the scan enable tree and hold
-# repair covers the shift paths. Sign-off holds it by case analysis in each mode.
+# repair covers the shift paths. Sign-off holds it at 0 in the functional mode and times it in the shift mode.
 unset_case_analysis [get_ports scan_en]
 
 # scan_en changes only in shift mode, whose 10 ns cycle its tree meets with room to spare. Its setup at the
 # functional period would only make repair build a fast scan enable tree, so the flow drops that check here.
-# Hold stays, and sign-off times scan_en in both of its own modes.
+# Hold stays, and sign-off times scan_en's setup and hold in the shift mode.
 set_false_path -setup -from [get_ports scan_en]
 
 # SRAM inputs: the tree stage sets each SRAM's clock about 25 ps before the register mean on placement estimates, and

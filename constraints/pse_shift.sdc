@@ -19,8 +19,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # mode
-# Shift mode holds scan_en high, which selects the scan inputs of the flops and opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is free in this mode and timed as a core_clk input with the scan budget below, so that its changes
+# between shift and capture are timed at the scan enable of every flop and the test enable of every clock gate.
+# With scan_en free, the data inputs of the flops are timed at the shift period too, as in a capture cycle.
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

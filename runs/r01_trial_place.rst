@@ -89,7 +89,7 @@ Fixes that followed
   its domain, so the tree gets a whole cycle. The logic enters and leaves reset
   one cycle after the pin, which the interface now states.
 * The flow SDC drops the setup check from ``scan_en`` and keeps its hold check.
-  Sign-off's SDCs time ``scan_en`` in both of their own modes.
+  Sign-off's shift mode times ``scan_en`` for setup and hold.
 * The cell count was more than twice the plan's 43,000 to 45,000. Registers
   behind a clock gate repeated their load enable in a multiplexer per bit,
   because ASAP7 has no enable flip-flop. Those enables were removed (about
