@@ -157,9 +157,11 @@ each drives the load enable of its output register in the same cycle.
 Ingress beats
 -------------
 
-A beat is either a short beat, which carries one or two values of 0 to 16
-bytes, or a long beat, which carries up to 32 bytes of one value. A value of
-more than 16 bytes is sent as long beats. ``tuser`` has these fields.
+A beat is taken at the rising edge of ``core_clk`` at which
+``sn_axis_tvalid`` and ``sn_axis_tready`` are both high. Each beat is either a
+short beat, which carries one or two values of 0 to 16 bytes, or a long beat,
+which carries up to 32 bytes of one value. A value of more than 16 bytes is
+sent as long beats. ``tuser`` has these fields.
 
 .. list-table::
    :header-rows: 1
@@ -215,8 +217,8 @@ value before it in the same page, capped at 2,048. The first value of a page
 has a prefix of 0. Its suffix is the rest of the value, and its suffix length
 is its length minus its prefix.
 
-A page is recorded while it keeps within two limits, which are sampled from
-the registers when the page's first beat is taken. The value limit is the
+A page is recorded while it keeps within two limits, which it takes from the
+registers with its first beat (see Registers). The value limit is the
 number of values a page may record, at most 1,024. The byte limit is the
 number of suffix bytes a page may record, at most 8,192. The first value that
 would exceed either limit is dropped whole, with all later values of the
@@ -241,11 +243,12 @@ ULEB128 and the first value as zigzag ULEB128. The prefix section's first
 value is always 0. Each block of 128 deltas is its minimum delta as zigzag
 ULEB128, four width bytes and the bit-packed miniblocks, each ``4 * width``
 bytes long. A miniblock's width is the number of bits of its largest delta
-less the block's minimum (0 for a miniblock of equal deltas). In the last
-block, a partly filled miniblock is padded with zero values, and a miniblock
-that holds no delta has a width byte of 0 and no body. A page of one value,
-or of none, has no block, and a page of none has a first value of 0 in both
-headers. Every delta fits 16 bits, so no width exceeds 15.
+less the block's minimum (0 when every delta of the miniblock equals the
+block's minimum). In the last block, a partly filled miniblock is padded with
+zero values, and a miniblock that holds no delta has a width byte of 0 and no
+body. A page of one value, or of none, has no block, and a page of none has a
+first value of 0 in both headers. Every delta fits 16 bits, so no width
+exceeds 15.
 
 The stream is packed into 32-byte beats. Every beat of a page has all 32
 bytes valid but the last, whose ``tkeep`` is contiguous from byte 0 and which
@@ -296,18 +299,30 @@ Rate
 
 With every output ready, a channel takes one beat a cycle: 32 bytes of a long
 value, or a short beat of two values (``PACKER_WIDTH`` is 2). With a
-``PACKER_WIDTH`` of 1, a short beat of two values takes two cycles. The
-channel does not take a beat in these cycles:
+``PACKER_WIDTH`` of 1, a short beat of two values takes two cycles. A beat
+taken at the port passes through a port register and a two-entry skid buffer
+to the ingress stage I0, which issues it into the pipeline. I0 issues no beat
+in these cycles:
 
 * while both page banks hold closed pages whose readout has not ended,
 * in the cycle after ``tlast``, when the next beat holds 32 bytes (a long
   beat of 32 bytes, or two values of 16 bytes). The closing page's partly
   filled heap word is written in that cycle, and a smaller beat cannot
-  complete a heap word of its own, so it is taken with the flush,
-* at a page boundary while the channel is disabled,
+  complete a heap word of its own, so it issues with the flush,
 * while a packer's block ring lacks room for the values already in the
-  pipeline,
-* while the channel is in reset.
+  pipeline.
+
+The port register and the two-entry skid buffer in front of I0 can take up to
+three beats more, so ``sn_axis_tready`` falls later than these cycles, and the
+one-cycle hold after ``tlast`` shows at the port as one stall cycle later, or
+none after a cycle without a beat. ``sn_axis_tready`` itself is low in these
+cycles:
+
+* while the channel is in reset,
+* from the page boundary while the channel is disabled,
+* in at least every other cycle from ``enable`` going to 0 until the page
+  boundary. After ``enable`` goes to 0, the rest of the open page is taken at
+  most every other cycle.
 
 A page's readout starts once the page is closed and both packers have
 finished its last block. A page of ``T`` ingress beats keeps the rate when
@@ -320,10 +335,13 @@ Registers
 ---------
 
 The register file is on ``cfg_clk``. Addresses are byte addresses. An
-address that is not in the table, or not a multiple of 4, gives SLVERR, and
-a read of it returns 0. A write to a read-only register is ignored and gives
-OKAY. Writes honour ``s_axil_wstrb`` byte by byte, and the limits then
-saturate.
+address that is not in the table, or not a multiple of 4, gives SLVERR, a
+read of it returns 0, and a write to it changes nothing. A write to a
+read-only register is ignored and gives OKAY. Writes honour ``s_axil_wstrb``
+byte by byte. A limit saturates on the whole 32-bit value after the strobes,
+so a write that leaves 0x0001_0000 stores 1,024 (8,192 for ``BYTE_LIMIT``).
+Apart from that, bits that the contents column does not name read as 0, and
+writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -369,31 +387,31 @@ saturate.
      - RO
      - 0
      - core_rst_n
-     - values taken at ingress, dropped ones included
+     - values taken at ``sn_axis``, dropped ones included
    * - 0x50 + 0x40n
      - ``PAGE_COUNT``
      - RO
      - 0
      - core_rst_n
-     - pages closed at ingress
+     - pages whose ``tlast`` is taken at ``sn_axis``
    * - 0x54 + 0x40n
      - ``IN_BEAT_COUNT``
      - RO
      - 0
      - core_rst_n
-     - ingress beats taken
+     - beats taken at ``sn_axis``
    * - 0x58 + 0x40n
      - ``OUT_BEAT_COUNT``
      - RO
      - 0
      - core_rst_n
-     - encoded page beats sent
+     - beats taken at ``mn_axis``
    * - 0x5C + 0x40n
      - ``STALL_COUNT``
      - RO
      - 0
      - core_rst_n
-     - cycles with ``tvalid`` high and ``tready`` low at ingress
+     - cycles with ``tvalid`` high and ``tready`` low at ``sn_axis``
    * - 0x60 + 0x40n
      - ``OVERFLOW_COUNT``
      - RO
@@ -401,11 +419,50 @@ saturate.
      - core_rst_n
      - pages closed with a dropped value
 
-Counters are 32 bits wide and wrap. A value of the limit registers is
-sampled by its channel when a page's first beat is taken, and ``enable`` is
-sampled whenever the channel is between pages. A disabled channel finishes
-its open page, then holds ``tready`` low. ``CAP_STATUS`` is held free for a
-later status flag.
+A page takes the limits present at the edge that takes its first beat, and
+keeps them for the whole page, also while its first beats wait at I0 for a
+bank. A page is open from the edge that takes its first beat to the edge that
+takes its ``tlast``. An ``enable`` of 0 holds ``sn_axis_tready`` low from the
+page boundary, which is the edge that takes ``tlast``. ``CAP_STATUS`` is held
+free for a later status flag.
+
+Counters are 32 bits wide and wrap. They count the events sampled from the
+edge at which the logic leaves reset. The table gives the ``core_clk`` cycles
+by which each counter trails its event at the ports, from the edge that
+samples the event to the edge from which the counter includes it.
+``OVERFLOW_COUNT`` counts a page only once its close is resolved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - counter
+     - event at the ports
+     - trails by (cycles)
+   * - ``VALUE_COUNT``
+     - the edge that takes the value's last beat at ``sn_axis``
+     - 1
+   * - ``PAGE_COUNT``
+     - the edge that takes ``tlast`` at ``sn_axis``
+     - 1
+   * - ``IN_BEAT_COUNT``
+     - the edge that takes the beat at ``sn_axis``
+     - 1
+   * - ``OUT_BEAT_COUNT``
+     - the edge that takes the beat at ``mn_axis``
+     - 1
+   * - ``STALL_COUNT``
+     - an edge that samples ``sn_axis_tvalid`` high and ``sn_axis_tready`` low
+     - 1
+   * - ``OVERFLOW_COUNT``
+     - the edge that takes the page's ``tlast`` at ``sn_axis``
+     - 11, and more by the cycles in which I0 holds that beat or an
+       earlier one
+
+A read returns the counters as they stand after the ``core_clk`` edge just
+before the ``cfg_clk`` edge that loads ``s_axil_rdata``. A read whose data is
+loaded at edge ``E`` therefore includes the events up to edge ``E - 2``, and
+the overflowed pages whose ``tlast`` is taken up to edge ``E - 12`` when I0
+holds no beat.
 
 The register file performs at most one write every two ``cfg_clk`` cycles.
 After a write is taken, ``s_axil_awready`` and ``s_axil_wready`` stay low for
@@ -420,24 +477,30 @@ Requests that meet
 
    * - case
      - outcome
-   * - read and write of one register taken in the same ``cfg_clk`` cycle
-     - the read returns the value from before the write
+   * - read taken no later than a write
+     - returns the value from before the write, and its data is offered no
+       later than the write's response
    * - read taken in the cycle after a write's response
      - the read returns the new value
    * - write address and data on different cycles
      - the write is taken when both have arrived, in either order
    * - read and write outstanding together
-     - both complete, each response on its own channel, in any order
+     - both complete, each response on its own channel. A read taken after the
+       write may be answered before or after it.
    * - two writes back to back
      - both take effect, the second at least two ``cfg_clk`` cycles after the first
-   * - counter event in a cycle of ``core_rst_n`` low
+   * - counter event while the core logic is in reset
      - the reset wins, and the counter reads 0 after the reset
    * - counter read while it counts
      - the value of one ``cfg_clk`` edge, never a mix of two
-   * - counter read while ``core_rst_n`` is low
+   * - counter read while the core logic is in reset
      - 0
-   * - limit or ``enable`` written while a page is open
-     - the open page keeps the old value, the next page takes the new one
+   * - limit or ``enable`` written
+     - a page whose first beat is taken after the ``cfg_clk`` edge that raises
+       the write's ``s_axil_bvalid`` takes the new limits, and one taken at
+       that edge or earlier keeps the old ones. After ``enable`` is written 0,
+       a first beat can still be taken at the next ``core_clk`` edge, and none
+       from the edge after it.
    * - readout releases a bank while the other bank's page is closing
      - a new page may start in the released bank in the second cycle after
        the last beat of the released page's stream is taken
@@ -460,8 +523,10 @@ logic is in reset. The register file keeps its contents. A reset of ``cfg_clk``
 alone returns every register to its reset value and drops the AXI4-Lite
 transactions in flight. ``s_axil_awready``, ``s_axil_wready``,
 ``s_axil_arready``, ``s_axil_bvalid`` and ``s_axil_rvalid`` are low while the
-register file is in reset. Traffic and counters go on, and the channels take the reset
-values of the limits and ``enable`` at their next page boundary.
+register file is in reset. Traffic and counters go on. The limits and
+``enable`` take their reset values at the edge at which the register file
+enters reset, and the channels take them as they take a write whose response
+is raised at that edge (see Requests that meet).
 
 Scan
 ----

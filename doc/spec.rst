@@ -99,7 +99,7 @@ applied only at I0.
    * - H0
      - heap writer
      - offset loop, rotation by the registered offset, merge into the staging
-       word, write of whole 256-bit words into the open page's heap bank
+       word, write of whole 256-bit words into the page's heap bank
    * - P
      - packers
      - one for prefix lengths and one for suffix lengths, pass one into the
@@ -110,10 +110,12 @@ applied only at I0.
        32-byte beats by a rotate-and-merge aligner in front of the output
        register
 
-Page control sits beside the pipeline. It samples the limits and ``enable``,
-decides which values are recorded, owns the bank state, and sends each
-recorded value's prefix and suffix length to the packers at the value's last
-beat, followed by the page close.
+Page control sits beside the pipeline. It decides which values are recorded,
+owns the bank state, and sends each recorded value's prefix and suffix length
+to the packers at the value's last beat, followed by the page close. The I0
+port register captures the limits with every beat, and page control keeps
+the copy of a page's first beat for the whole page. The ``enable`` bit acts
+only on the registered ``sn_axis_tready`` in I0.
 
 Two loops must finish in one cycle because they carry state from one beat to
 the next at full rate, so added stages cannot split them. Both hold only what
@@ -205,16 +207,16 @@ Pages and rate
 --------------
 
 A page's heap, length page and packer blocks stay in one bank, A or B, until
-the page's readout ends. A bank becomes busy when a page opens in it and free
+the page's readout ends. A bank becomes busy when a page takes it and free
 when its readout ends. Pages take the banks in turn from core reset, and a
-page opens only in a free bank. Ingress therefore runs into one bank while the
-other is flushed and read out, and stalls only when both banks hold closed
-pages that are not yet read out.
+page takes a bank only when one is free. I0 therefore issues into one bank
+while the other is flushed and read out, and waits only when both banks hold
+closed pages that are not yet read out.
 
 The heap write-data bus of a macro slice is common to both banks. A page's
 last, partly filled heap word is written in the cycle after ``tlast``. A beat
 of fewer than 32 suffix bytes cannot complete a heap word of the new page in
-its first cycle, so it is taken with the flush. I0 cannot yet know the
+its first cycle, so it issues with the flush. I0 cannot yet know the
 closing page's offset, so it holds back the first beat of the next page for
 one cycle whenever that beat holds 32 bytes (a long beat of 32 bytes, or two
 values of 16 bytes). This costs at most one cycle per page, so a page of
@@ -291,7 +293,8 @@ Register file
 
 The register file (``pse_csr``) is on ``cfg_clk`` and serves both channels.
 Its AXI4-Lite ready outputs come from registers with a two-entry skid buffer
-behind each. Responses are returned in the order that the read and write
+behind each. A read taken no later than a write is answered no later than the
+write. Other responses are returned in the order that the read and write
 channels complete, which the AXI4-Lite rules leave free.
 
 The file performs at most one write every two ``cfg_clk`` cycles. A write's
@@ -299,17 +302,19 @@ strobe is high for one ``cfg_clk`` cycle, which the ``core_clk`` logic sees as
 two cycles, and is then low for at least two ``core_clk`` cycles. Core logic
 that counts writes therefore takes them through an edge detector and sees
 each write as a separate strobe. Writes honour ``s_axil_wstrb`` byte by byte,
-and the two limits then saturate at the sizes of the page memories, so no
-value written can make a page overrun its memory.
+and each limit then saturates on the whole 32-bit value at the size of its
+page memory, so no value written can make a page overrun its memory.
 
-The limits and ``enable`` go to both channels as plain timed wires. Each
-channel samples the limits when a page's first beat issues at I0 and keeps
-the sampled copy for the whole page. It samples ``enable`` while between
-pages. A read of a counter captures all 32 bits on one ``cfg_clk`` edge
-through ordinary timed paths from the ``core_clk`` counters. A single-cycle
-``core_clk`` event that software must see is kept in the ``core_clk`` domain
-as a counter or a sticky bit, because ``cfg_clk`` samples only every other
-``core_clk`` edge.
+The limits and ``enable`` go to both channels as plain timed wires. A page
+takes the limits present at the edge that takes its first beat, and keeps
+them for the whole page, also while its first beats wait at I0 for a bank. A
+page is open from the edge that takes its first beat to the edge that takes
+its ``tlast``. An ``enable`` of 0 holds ``sn_axis_tready`` low from the page
+boundary, which is the edge that takes ``tlast``. A read of a counter captures
+all 32 bits on one ``cfg_clk`` edge through ordinary timed paths from the
+``core_clk`` counters. A single-cycle ``core_clk`` event that software must
+see is kept in the ``core_clk`` domain as a counter or a sticky bit, because
+``cfg_clk`` samples only every other ``core_clk`` edge.
 
 Special cases
 -------------
@@ -327,12 +332,12 @@ Limits and overflow
 ~~~~~~~~~~~~~~~~~~~
 
 A page records values while it keeps within the value limit and the byte
-limit sampled at its first beat. The first value that would exceed either
-limit is dropped whole, with all later values of the page, and the page is
-marked as overflowed. The value-limit drop is known at the value's first
-beat, and the byte-limit drop at its last beat, when the committed heap bytes
-plus the suffix length exceed the limit. The page is still taken at full rate
-up to its ``tlast``.
+limit that it takes with its first beat. The first value that would exceed
+either limit is dropped whole, with all later values of the page, and the
+page is marked as overflowed. The value-limit drop is known at the value's
+first beat, and the byte-limit drop at its last beat, when the committed heap
+bytes plus the suffix length exceed the limit. The page is still taken at
+full rate up to its ``tlast``.
 
 Dropped values produce no value event, so the packers, the header counts and
 the descriptor cover only recorded values. The heap writer may already have
@@ -353,10 +358,12 @@ saturates in the loop, and beats past word 63 of the window compare nothing.
 Disabled channel
 ~~~~~~~~~~~~~~~~
 
-A channel whose ``enable`` is 0 finishes its open page, then holds its
-ingress ``tready`` low at the page boundary. The readout goes on until the
-closed pages have been sent. When ``enable`` returns to 1, the next page takes
-the limits that are current at its first beat.
+A channel whose ``enable`` is 0 finishes its open page, then holds
+``sn_axis_tready`` low from the page boundary. After ``enable`` goes to 0, the
+rest of the open page is taken at most every other cycle. Because the ready
+logic sees each beat one cycle after it is taken, it raises the registered
+ready only after a cycle with the ready low. This keeps a beat past ``tlast``
+from being taken. The readout goes on until the closed pages have been sent.
 
 Malformed beats
 ~~~~~~~~~~~~~~~
@@ -413,8 +420,8 @@ interface, section "Registers". A reset of one domain alone has these effects.
      - ingress ``tready``, stream ``tvalid``, descriptor ``valid``
      - the AXI4-Lite ready and valid outputs
    * - configuration seen by the channels
-     - sampled again at the first page
-     - reset values, taken at each channel's next page boundary
+     - taken again by the first page after the reset
+     - reset values, which the channels take as they take a write
 
 Macro contents are not cleared. The state that says which words are valid is
 cleared, so no macro word is read after a reset before it has been written.

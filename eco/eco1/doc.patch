@@ -1,6 +1,6 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -213,7 +213,8 @@
+@@ -215,7 +215,8 @@
  Each value's prefix is the number of leading bytes that it shares with the
  value before it in the same page, capped at 2,048. The first value of a page
  has a prefix of 0. Its suffix is the rest of the value, and its suffix length
@@ -8,9 +8,9 @@
 +is its length minus its prefix. In the ECO revisions a prefix of 1 or 2 bytes
 +is coded as 0 (see Revisions).
  
- A page is recorded while it keeps within two limits, which are sampled from
- the registers when the page's first beat is taken. The value limit is the
-@@ -469,3 +470,56 @@
+ A page is recorded while it keeps within two limits, which it takes from the
+ registers with its first beat (see Registers). The value limit is the
+@@ -534,3 +535,56 @@
  In functional mode ``scan_en`` is 0 and ``scan_in`` is ignored. In shift mode
  both clocks run at 10 ns and the 16 chains shift from ``scan_in`` to
  ``scan_out``. The ``cfg_clk`` registers form their own chain.
@@ -69,7 +69,7 @@
 +     - ``axisaxlebabbleyhood`` (19 bytes)
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
-@@ -846,6 +846,61 @@
+@@ -1086,6 +1086,61 @@
  clear. Because the register file performs at most one write every two
  ``cfg_clk`` cycles, two consecutive clears give two pulses.
  

@@ -1,6 +1,6 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -343,10 +343,10 @@
+@@ -361,10 +361,10 @@
       - bits 3:0 ``PACKER_WIDTH`` (2 as built), bits 7:4 channel count
     * - 0x04
       - ``CAP_STATUS``
@@ -14,16 +14,16 @@
     * - 0x40 + 0x40n
       - ``CTRL``
       - RW
-@@ -406,7 +406,7 @@
- sampled by its channel when a page's first beat is taken, and ``enable`` is
- sampled whenever the channel is between pages. A disabled channel finishes
- its open page, then holds ``tready`` low. ``CAP_STATUS`` is held free for a
--later status flag.
-+later status flag, which ECO 2 adds.
+@@ -425,7 +425,7 @@
+ bank. A page is open from the edge that takes its first beat to the edge that
+ takes its ``tlast``. An ``enable`` of 0 holds ``sn_axis_tready`` low from the
+ page boundary, which is the edge that takes ``tlast``. ``CAP_STATUS`` is held
+-free for a later status flag.
++free for a later status flag, which ECO 2 adds.
  
- The register file performs at most one write every two ``cfg_clk`` cycles.
- After a write is taken, ``s_axil_awready`` and ``s_axil_wready`` stay low for
-@@ -490,6 +490,9 @@
+ Counters are 32 bits wide and wrap. They count the events sampled from the
+ edge at which the logic leaves reset. The table gives the ``core_clk`` cycles
+@@ -555,6 +555,9 @@
     * - ECO 1
       - prefixes under 3 bytes coded as 0
       - ``signoff/pse_eco1.toml``
@@ -33,7 +33,7 @@
  
  Short prefixes
  ~~~~~~~~~~~~~~
-@@ -523,3 +526,123 @@
+@@ -588,3 +591,123 @@
       - 0, 0, 0, 3
       - 4, 4, 6, 5
       - ``axisaxlebabbleyhood`` (19 bytes)
@@ -93,9 +93,9 @@
 +     - timing
 +   * - set
 +     - the flag is 1 from the 11th edge after the edge that takes the value's
-+       last beat at ``sn_axis``, and later by the cycles in which ingress
-+       holds that beat or an earlier one (see Rate). It is set before the
-+       page's descriptor is offered.
++       last beat at ``sn_axis``, and later by the cycles in which I0 holds
++       that beat or an earlier one (see Rate). It is set before the page's
++       descriptor is offered.
 +   * - clear
 +     - the flag is 0 from the first edge after the ``cfg_clk`` edge that raises
 +       the write's ``s_axil_bvalid``
@@ -112,10 +112,10 @@
 +   * - set at the edge at which the clear acts (``E + 1``)
 +     - the set wins and the flag stays 1
 +   * - set at edge ``E`` or earlier
-+     - the clear wins. With no hold at ingress, the flag of a value whose last
++     - the clear wins. With no hold at I0, the flag of a value whose last
 +       beat is taken at edge ``E - 11`` or earlier is cleared, and a value
 +       taken at ``E - 10`` or later leaves the flag set.
-+   * - read and clear taken in the same ``cfg_clk`` cycle
++   * - read taken no later than the clear
 +     - the read returns the flags from before the clear
 +   * - read taken in the cycle after the clear's response
 +     - the read returns the cleared flags, unless a set acted at ``E + 1`` or
@@ -159,7 +159,7 @@
 +     - taken, and acts one ``core_clk`` edge after its response is raised
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
-@@ -403,6 +403,9 @@
+@@ -410,6 +410,9 @@
     * - counters
       - cleared, a read during the reset returns 0
       - running
@@ -169,7 +169,7 @@
     * - registers on ``cfg_clk``
       - unchanged
       - reset values
-@@ -938,10 +941,11 @@
+@@ -1093,10 +1096,11 @@
  Each ECO is kept as unified diffs against the base in ``eco/``, which make
  applies to a copy of the checkout. A revision's patches go on in the order
  ``rtl``, ``model``, ``doc``, ``tb``, then any others by name, and a later
@@ -185,7 +185,7 @@
  
  .. list-table::
     :header-rows: 1
-@@ -958,6 +962,10 @@
+@@ -1113,6 +1117,10 @@
       - ``eco/eco1``
       - ``make eco1-tree``
       - ``signoff/pse_eco1.toml``
@@ -196,7 +196,7 @@
  
  ECO 1 logic
  ~~~~~~~~~~~
-@@ -986,6 +994,70 @@
+@@ -1141,6 +1149,70 @@
  both slots of short beats and at the first beat of long values, and a page
  whose coded suffix crosses the byte limit.
  
@@ -208,7 +208,7 @@
 +prefix saturates at 2,048, so the top bit of ``value_prefix[0]`` with
 +``value_valid[0]`` marks a capped value (slot 1 of a short beat carries at most
 +16 bytes). The event reaches the flag 11 cycles after the value's last beat is
-+taken at the pins when ingress holds no beat, and several tens of cycles
++taken at the pins when I0 holds no beat, and several tens of cycles
 +before the page's descriptor, which waits for the packers.
 +
 +.. list-table::
