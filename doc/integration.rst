@@ -246,12 +246,12 @@ Revisions
 
 Three revisions are delivered, each signed off (SIGNOFF PASS) in the same
 outline with the same ports and pins. Their views were built by ``make
-views`` from the final databases of run r14 (one ``make signoff`` from a
-clean checkout of commit cb6d2e2, which passed as a whole), five to six
+views`` from the final databases of run r22 (one ``make signoff`` from a
+clean checkout of commit 336d11f, which passed as a whole), five to six
 minutes each, and the three pin tables are identical. The timing models'
-areas are 38,171.6, 38,177.2 and 38,185.5 um2. Runs r11 and r13 built the
-same databases and views; every view of run r14 equals run r13's byte for
-byte except the GDS date stamps.
+areas are 38,171.6, 38,177.2 and 38,185.5 um2. In ``pse_shift.sdc``
+``scan_en`` is free and timed against ``core_clk`` with the shift mode's
+0 to 2.5 ns, while ``pse_func.sdc`` holds it at 0.
 
 .. list-table::
    :header-rows: 1

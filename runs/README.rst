@@ -310,3 +310,13 @@ sign-off's ``placed_cells`` counts (95,901 for the base in run 14).
      - 14,483 um2
      - 95,901
      - r21_release_rebuild.rst
+   * - 22
+     - release 1.0 from a clean clone of 336d11f, whose shift mode leaves ``scan_en`` free: ``make signoff SIGNOFF_FLAGS=--record``; SIGNOFF PASS pse (28), pse-eco1 (29), pse-eco2 (29), every project check passing; final databases e8622b44, a7eabea9 and 70726300, as run r21; ``scan_en`` timed at 20,757 SE pins (20,763 in ECO 1 plus 2), none before the mend
+     - +16.4 ps (sign-off, SS)
+     - 0
+     - +1.4 ps (sign-off, FF)
+     - 0
+     - 0; sign-off's routing, drc and lvs pass
+     - 14,483 um2
+     - 95,901
+     - r22_scan_enable.rst

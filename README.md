@@ -9,7 +9,7 @@ and suffix lengths, and returns the encoded page on a 256-bit AXI4-Stream with
 a 64-bit size descriptor. A 32-bit AXI4-Lite port on `cfg_clk` (533 MHz) holds
 the limits, enables and counters. Each channel has ten SRAM macros, 20 in all.
 
-<img src="runs/r11_final.png" width="300" alt="final layout of the base, run r11 (runs r13 and r14 rebuilt the same database): macros outlined in blue with their pin edges in red, flops green, logic grey, buffers yellow, scan chains white, pins magenta">
+<img src="runs/r22_final.png" width="300" alt="final layout of the base, run r22 (run r21 built the same database): macros outlined in blue with their pin edges in red, flops green, logic grey, buffers yellow, scan chains white, pins magenta">
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), integration notes in
@@ -20,20 +20,19 @@ are in [doc/interface.rst](doc/interface.rst), integration notes in
 
 **Release 1.0: the base, ECO 1 and ECO 1 plus 2 are signed off**, each with
 SIGNOFF PASS in the frozen outline, and their hand-off views are built.
-Run r14, one `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of
-commit cb6d2e2 with an empty HOME and nothing beside it, built all three
-revisions and ended with exit status 0 in 3 hours 35 minutes, at 38.3 GB at
-most ([runs/r14_release.rst](runs/r14_release.rst)): `SIGNOFF PASS pse: 27
-passed`, `SIGNOFF PASS pse-eco1: 28 passed` and `SIGNOFF PASS pse-eco2: 28
-passed`, and the project's own checks (targets, scan shift, four-state
-check, SRAM clock report) pass on all three. The commits after cb6d2e2
-change documents and records only. Its final databases equal run r13's bit
-for bit (run r13, on commit 9519b16, built the same layouts but lost ECO 1's
-sign-off to the out-of-memory killer beside a second sign-off,
-[runs/r13_release.rst](runs/r13_release.rst)).
-All three also pass with `--release` in the same clone, one sign-off at a
-time after it (28, 29 and 29 checks, the record check comparing
-`runs/signoff.csv`).
+Run r22, one `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of
+commit 336d11f with an empty HOME, beside the locked files and with no
+other route or sign-off beside it, built all three revisions and ended with exit status 0 in
+4 h 30 min 25 s, at 38.7 GB at most
+([runs/r22_scan_enable.rst](runs/r22_scan_enable.rst)): `SIGNOFF PASS pse:
+28 passed`, `SIGNOFF PASS pse-eco1: 29 passed` and `SIGNOFF PASS pse-eco2: 29 passed`, the record
+check writing `runs/signoff.csv` rather than comparing it, and the project's
+own checks (targets, scan shift, four-state check, SRAM clock report) pass
+on all three. Sign-off's shift mode times `scan_en` at every scan enable
+pin, 20,757 of them (20,763 in ECO 1 plus 2), with at least +6.61 ns of setup at SS and +118.4 ps of
+hold at FF in each revision. The commits after 336d11f change documents and
+records only. The release bars (`--release`) were last run in run r14,
+before `scan_en` was timed, where all three passed.
 
 The base repeats run r11, which froze it, to the bit on one machine image:
 its final database has the same SHA-256 in runs r11, r12, r13 and r14, on
@@ -41,9 +40,9 @@ two machines of that image. On the current image, run r15 and a clean
 rebuild on a second machine give `e8622b44…` at every stage alike, with
 every sign-off figure equal to `runs/signoff.csv`, so across images the
 figures hold but not the hashes
-([runs/r15_grade_reading.rst](runs/r15_grade_reading.rst)); run r21 gave the
-same hashes for all three revisions on the current image
-([runs/r21_release_rebuild.rst](runs/r21_release_rebuild.rst)). Setup is
+([runs/r15_grade_reading.rst](runs/r15_grade_reading.rst)); runs r21 and
+r22 gave the same hashes for all three revisions on the current image
+(`e8622b44…`, `a7eabea9…`, `70726300…`). Setup is
 +16.4 ps at SS, hold +11.5, +8.9 and +1.4 ps at SS, TT and FF, the worst
 slew 0.2806 ns against 0.32, and the static drop 1.41% on VDD and 1.16% on
 VSS. Its floorplan, pins, macros, power grid and clock tree are frozen for
@@ -67,7 +66,7 @@ were leaves that clock only clock-gate clones, which sign-off accepts
 (`eco_room` now measures them, and finds room); `ECO_LEAF_CHOICE=register` takes register
 leaves instead, and its trial also passes sign-off with more hold delay
 cells, so the default stands ([runs/r11_eco.rst](runs/r11_eco.rst)). ECO 1
-leaves the `cfg_clk` register mean 10.7 ps before `core_clk`'s at FF, 0.7 ps
+leaves the `cfg_clk` register mean 10.4 ps before `core_clk`'s at FF, 0.4 ps
 beyond the trim's aim, with hold met. Hold at FF is +1.4 to +1.6 ps for the
 block timed alone; no flat analysis with the chip's clock has run. The cell
 count stays a pending row against the specification's first estimate
@@ -81,8 +80,15 @@ changed nets again ([runs/r10_rebuild.rst](runs/r10_rebuild.rst)).
 
 ### Speed grade pse_8800 (release 1.1)
 
-**Release 1.1, the speed grade: all three revisions pass sign-off, from two
-runs in one clone; one clean-checkout run of all three is still to be made.**
+**Release 1.1, the speed grade: all three revisions passed sign-off, from two
+runs in one clone, before the shift mode timed `scan_en`; one clean-checkout
+run of all three with the current constraints is still to be made.** The
+grade reads release 1.0's `constraints/pse_shift.sdc`, so its shift mode now
+times `scan_en` too, but no sign-off of the grade has run since commit
+336d11f. Its figures below and its rows of `runs/signoff.csv` are from runs
+r19 and r20, and a sign-off of the grade that compares them will differ in
+`exceptions` and `timed_endpoints` until the grade is signed off again with
+`--record`.
 Run r19, one `make signoff GRADE=8800 SIGNOFF_FLAGS=--record` from a clean
 clone of commit acbb7ef beside the locked files with an empty HOME, gave
 `SIGNOFF PASS pse_8800: 28 passed` (lock judged, 3 of 3) and
@@ -107,8 +113,8 @@ gives run r19's ECO 1 patch database to the bit, and no input of the base's
 flow changed, so the current commit should rebuild run r19's base and ECO 1;
 no clean run has shown it yet. The views of all three revisions are built
 (runs r19 and r20). Open:
-one `make signoff GRADE=8800` of the current commit from a clean checkout
-(about 5 h), and ECO 1 plus 2's hold margin at FF, +0.4 ps on a `core_clk`
+one `make signoff GRADE=8800 SIGNOFF_FLAGS=--record` of the current commit
+from a clean checkout (about 5 h), and ECO 1 plus 2's hold margin at FF, +0.4 ps on a `core_clk`
 to `cfg_clk` register read path that ECO 1 held at +3.3 ps.
 The grade runs `core_clk` at 1.1 GHz
 (909.09 ps) and `cfg_clk` at 550 MHz for DDR5-8800 fabrics, with release
@@ -147,34 +153,26 @@ cells on 20 endpoints and the project's own timing session then read
 +3.6 ps of hold at FF and +27.4 ps of setup at SS; in run r19 the same
 stage put the same 24 cells, and sign-off read hold +3.8 ps at FF (+28.2 ps
 at SS) and setup +27.4 ps at SS on the base.
-Release 1.0 is unchanged: run r21 rebuilt all three of its revisions
-from a clean clone of commit fbefedf beside the locked files, each passing
-sign-off with every figure equal to `runs/signoff.csv` and each final
-database equal to the other machine's clean run (`e8622b44…`, `a7eabea9…`,
-`70726300…`); its ECO 1 plus 2 was signed off in a second command after
-the first one's route was killed for memory by a route of the grade started
-beside it ([runs/r21_release_rebuild.rst](runs/r21_release_rebuild.rst)).
 
 ## Targets and results
 
 The columns 1.0 are release 1.0 (`pse`, `pse-eco1`, `pse-eco2`). Every
-figure there is from run r14 (sign-off and the project's checks on each
-revision's final database, built by one `make signoff` from commit cb6d2e2)
-unless the row names another run. Runs r11 and r13 built the same databases
-and gave the same figures ([runs/r14_release.rst](runs/r14_release.rst),
-[runs/r13_release.rst](runs/r13_release.rst),
-[runs/r11_rebuild.rst](runs/r11_rebuild.rst),
-[runs/r11_eco.rst](runs/r11_eco.rst)). The columns 1.1 are the speed grade
-(`pse_8800`, `pse_8800-eco1`, `pse_8800-eco2`) at its own periods: the base
-and ECO 1 from run r19 ([runs/r19_grade_release.rst](runs/r19_grade_release.rst)),
-ECO 1 plus 2 from run r20 ([runs/r20_grade_eco2.rst](runs/r20_grade_eco2.rst)),
-built on run r19's ECO 1.
+figure there is from run r22 (sign-off and the project's checks on each
+revision's final database, built by one `make signoff` from commit 336d11f,
+[runs/r22_scan_enable.rst](runs/r22_scan_enable.rst)) unless the row names
+another run. The columns 1.1 are the speed grade (`pse_8800`,
+`pse_8800-eco1`, `pse_8800-eco2`) at its own periods, signed off before its
+shift mode timed `scan_en`: the base and ECO 1 from run r19
+([runs/r19_grade_release.rst](runs/r19_grade_release.rst)), ECO 1 plus 2
+from run r20 ([runs/r20_grade_eco2.rst](runs/r20_grade_eco2.rst)), built on
+run r19's ECO 1.
 
 | target | specification | 1.0 base | 1.0 ECO 1 | 1.0 ECO 1 plus 2 | 1.1 base | 1.1 ECO 1 | 1.1 ECO 1 plus 2 |
 |---|---|---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS, 27 checks (28 with `--release`) | PASS, 28 checks (29 with `--release`) | PASS, 28 checks (29 with `--release`) | PASS, 28 checks, lock judged | PASS, 29 checks | PASS, 29 checks (r20) |
+| sign-off | SIGNOFF PASS | PASS, 28 checks (the record written, not compared) | PASS, 29 checks | PASS, 29 checks | PASS, 28 checks, lock judged | PASS, 29 checks | PASS, 29 checks (r20) |
 | setup at SS, 0.9375 ns (1.1: 0.90909 ns), OCV and uncertainty | no violation | +16.4 ps | +16.4 ps | +16.4 ps | +27.4 ps | +27.4 ps | +27.4 ps (r19: -12.2 ps on the reset path to a heap read clock gate, now +32.7 ps) |
 | hold at SS, TT and FF | no violation | +11.5, +8.9, +1.4 ps | +11.5, +9.1, +1.6 ps | +11.5, +9.0, +1.6 ps | +28.2, +14.3, +3.8 ps | +27.1, +13.2, +3.3 ps | +27.0, +13.2, +0.4 ps |
+| `scan_en` in the shift mode, setup at SS and hold at FF, at every scan enable pin | no violation | +6.612 ns, +118.4 ps (20,757 pins) | +6.611 ns, +118.4 ps | +6.611 ns, +118.4 ps (20,763 pins) | not timed: signed off before the shift mode timed `scan_en` | not timed | not timed |
 | slew at SS, TT and FF | 0.32 ns | 0.2806, 0.2582, 0.2597 ns (r10: 0.342 ns at FF on one net, before the slew split) | 0.2806 ns at SS | 0.2806 ns at SS | 0.282, 0.267, 0.2768 ns | 0.282, 0.267, 0.2768 ns | 0.282, 0.267, 0.2768 ns |
 | static IR drop per rail | 3% (2.7% in the base, for the ECOs) | 1.41% VDD (9.9 mV), 1.16% VSS (r06: 3.82%, 3.10%) | 1.41%, 1.16% | 1.41%, 1.16% | 1.46% VDD (10.25 mV), 1.11% VSS | 1.46%, 1.11% | 1.46%, 1.11% |
 | cells added or moved by an ECO | 2% of the base's instances | | 0.14% (135 added, 85 removed, 0 moved) | 0.11% (109 added, 32 removed, 0 moved) |  | 0.138% (135 added, 85 removed, 0 moved) | 0.116% (113 added, 32 removed, 0 moved) |
@@ -187,7 +185,7 @@ built on run r19's ECO 1.
 | utilization | 46% of the scan netlist | 46.00% frozen, 47.77% routed | 47.77% | 47.78% | 46.00% frozen, 47.94% routed | 47.94% | 47.95% |
 | SLVT share | 32% or less | 6.07% | 6.08% | 6.09% | 6.02% | 6.03% | 6.03% |
 | port registers from their clock's mean | within 5% of the period | worst +31.9 ps | +32.0 ps | +31.8 ps | worst -24.1 ps | -24.2 ps | -24.2 ps |
-| `cfg_clk` register mean against `core_clk`'s | within 10 ps at SS and FF (the routing stage's trim) | +5.7, -9.2 ps (before the trim +13.0, -6.9; r06 +56.6, +16.8) | +3.7, -10.7 ps (not trimmed in an ECO) | +5.2, -9.4 ps | +5.9, -5.6 ps | +5.5, -5.9 ps | +8.3, -3.1 ps |
+| `cfg_clk` register mean against `core_clk`'s | within 10 ps at SS and FF (the routing stage's trim) | +6.0, -9.0 ps (r06 +56.6, +16.8, before the trim) | +4.0, -10.4 ps (not trimmed in an ECO) | +5.6, -9.1 ps | +5.9, -5.6 ps | +5.5, -5.9 ps | +8.3, -3.1 ps |
 | prefix-to-mask setup slack at SS | 50 ps, kept for ECO 1 | 252.8 ps (channel 0 268.6 ps) | changed by ECO 1, not a target | | 235.9 ps (channel 1 252.9 ps) | changed by ECO 1, not a target |  |
 | clock-leaf room for the ECO 2 flops | a leaf within 20 um of each place with room under the cluster size of 20 | room 3 to 15 registers, least at the register file's `core_clk` leaf | pass | pass | pass, room 2 to 12 registers at the best leaf, least at the register file's `core_clk` leaf | pass | pass |
 | global-route overflow | 0 | 0 (13.73% used) | incremental route | incremental route | 0 (13.86% used) | incremental route | incremental route |
@@ -197,7 +195,7 @@ built on run r19's ECO 1.
 | mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 95% | 96.7%, 95% | 96.7%, 95% | 96.7%, 95% | 96.7%, 95% | 96.7%, 95% |
 | setup WNS after placement (slow corner, OCV, uncertainty) | -47 ps or better | -46.8 ps (TNS -73.0 ps, run r08) | | | -77.3 ps (TNS -201.1 ps, run r19's placement report); not a target of the grade, which judges setup at global route |  |  |
 | aspect ratio | 1.3 | 1.300 (252.56 x 328.32 um) | frozen | frozen | 1.300, release 1.0's outline | frozen | frozen |
-| wall time and peak memory | recorded | 3 h 35 min, 38.3 GB for all three in one `make signoff` (r14); sign-off 16 to 17 min each in it | | | 5 h 04 min, 39.2 GB for all three in one `make signoff GRADE=8800` (r19; the base and ECO 1 in 4 h 06 min) |  | 1 h 10 min, 37.4 GB for `make signoff-eco2 GRADE=8800` (r20: ECO 2's synthesis, stage, route and sign-off) |
+| wall time and peak memory | recorded | 4 h 30 min, 38.7 GB for all three in one `make signoff` (r22); sign-off 20 to 24 min each in it | | | 5 h 04 min, 39.2 GB for all three in one `make signoff GRADE=8800` (r19; the base and ECO 1 in 4 h 06 min) |  | 1 h 10 min, 37.4 GB for `make signoff-eco2 GRADE=8800` (r20: ECO 2's synthesis, stage, route and sign-off) |
 
 The runs are recorded in [runs/README.rst](runs/README.rst), and
 `runs/signoff.csv` holds the figures that sign-off recorded for each
